@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route gds all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route gds handoff bist-netlist all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -70,7 +70,7 @@ size: $(BUILD)/1_synth.odb
 STAGE_COMMON := $(COMMON) flow/scripts/corners.tcl flow/scripts/clock_report.tcl $(SDC)
 
 $(STAMPS)/cts: FORCE
-	@tools/stamp.sh $@ flow/scripts/cts.tcl flow/scripts/output_hold.tcl $(STAGE_COMMON)
+	@tools/stamp.sh $@ flow/scripts/cts.tcl flow/scripts/output_hold.tcl flow/scripts/test_hold.tcl $(STAGE_COMMON)
 
 $(STAMPS)/route: FORCE
 	@tools/stamp.sh $@ flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/scripts/final.tcl $(STAGE_COMMON)
@@ -79,6 +79,8 @@ cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/5_1_cts.log
 	$(OPENROAD) flow/scripts/output_hold.tcl 2>&1 | tee $(BUILD)/5_2_output_hold.log
+	MODE=bist $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_bist_hold.log
+	MODE=scan $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_scan_hold.log
 
 # Detailed routing runs on eight threads: it is most of the run time.
 route: $(BUILD)/6_final.odb
@@ -91,6 +93,18 @@ gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/scripts/gds.py
 	klayout -zz -r flow/scripts/gds.py -rd build=$(BUILD)
 
+# Hand-off views of the routed design
+HANDOFF := build/handoff
+HANDOFF_VIEWS := abstract sdc_func sdc_scan sdc_bist lib_slow lib_fast
+
+handoff: $(BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	for view in $(HANDOFF_VIEWS); do \
+		VIEW=$$view HANDOFF=$(HANDOFF) $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF)/$$view.log; \
+	done
+	cp $(BUILD)/6_final.gds $(HANDOFF)/comal_odc.gds
+	cp $(BUILD)/6_final.spef $(HANDOFF)/comal_odc.spef
+
 # Constraints and taps on the placed database
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) --early $(BUILD)/4_place.odb --out build/signoff_early
@@ -102,14 +116,31 @@ check-floorplan: $(BUILD)/4_place.odb
 scan-check: $(BUILD)/4_place.odb
 	COMAL_BUILD=$(BUILD) python3 tools/scan_shift.py
 
+# Memory BIST on the routed netlist, clean and with a stuck-at bit in gamma 0
+bist-netlist: $(BUILD)/6_final.odb
+	tests/bist_netlist/run.sh $(BUILD)/6_final.v build/bist_netlist
+
 # What CI runs on every landing
 ci: model-check four-state bench size place early check-floorplan scan-check
 
-# The whole sign-off from a clean build. Seal ring, metal fill, spares and the
-# project's post-layout scripts are not written yet, so this target fails.
-signoff: gds
-	@echo "make signoff: seal ring, metal fill, spares and the post-layout checks are not written yet" >&2
-	@exit 1
+# The whole sign-off from a clean build: every stage to the GDS with seal ring
+# and fill, the hand-off views, the sign-off command and the project's own
+# checks on the final layout. Every check runs, and the target fails if any
+# one failed.
+FINAL := $(BUILD)/6_final
+
+signoff: gds handoff
+	@failed=""; \
+	$(SIGNOFF) --out build/signoff || failed="$$failed sign-off"; \
+	openroad -exit -no_init -threads $(THREADS) -python flow/scripts/check_floorplan.py $(FINAL).odb || failed="$$failed floorplan"; \
+	COMAL_BUILD=$(BUILD) python3 tools/scan_shift.py --odb $(FINAL).odb --work build/scan_final || failed="$$failed scan-shift"; \
+	tests/four_state/run.sh build/four_state || failed="$$failed four-state"; \
+	openroad -exit -no_init -python tools/check_spares.py $(FINAL).odb || failed="$$failed spares"; \
+	openroad -exit -no_init -python tools/check_decap.py $(FINAL).odb || failed="$$failed decap"; \
+	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \
+	tests/bist_netlist/run.sh $(FINAL).v build/bist_netlist || failed="$$failed bist"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean:
 	rm -rf $(BUILD) $(STAMPS) build/signoff_*

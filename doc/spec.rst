@@ -304,7 +304,8 @@ register, and every SRAM output goes into a register with no logic between.
      - SRAM inputs stable; gamma (3), state port A (3) and position (1) sample
        at the end of C2; row band counted
    * - C3
-     - SRAM read access; read data captured straight from the SRAM pins
+     - SRAM read access; read data captured straight from the SRAM pins; the
+       row band's rate multiplier ``m_band`` registered
    * - C4
      - record select, rate product ``r``, effective times ``t_w``; in each lane
        the pixel's half of the state word and ``diff = V_t - V_prev``

@@ -4,7 +4,8 @@
 // unreachable flag of every candidate width for the pixel in flight, and the
 // three lanes share it. We pick the pixel's position record, scale its rate by
 // the row band's multiplier, turn each width time into an exponent and
-// interpolate the settling tables. The interpolation products are split over
+// interpolate the settling tables. The core selects the band's multiplier at
+// C3, so C4 holds only the record select and the rate product. The interpolation products are split over
 // C7 and C8, and C8 holds one copy of the result per lane, next to the lane
 // that reads it.
 
@@ -16,10 +17,9 @@ module odc_coeff_unit #(
   input  wire                         test_enable,
   input  wire                         valid_c3,
   input  wire                         odd_c3,
-  input  wire [3:0]                   band_c3,
+  input  wire [11:0]                  rate_multiplier_c3,
   input  wire [63:0]                  position_q,
   input  wire [NUM_WIDTHS*16-1:0]     width_time,
-  input  wire [16*12-1:0]             rate_mult,
   output wire [3*NUM_WIDTHS*16-1:0]   settle_fraction_c8,
   output wire [3*NUM_WIDTHS*16-1:0]   gain_c8,
   output wire [3*NUM_WIDTHS-1:0]      unreachable_c8
@@ -73,9 +73,8 @@ module odc_coeff_unit #(
   wire [31:0] record = odd_c3 ? position_q[63:32] : position_q[31:0];
   wire [15:0] delay = record[15:0];
   wire [15:0] rate = record[31:16];
-  wire [11:0] multiplier = rate_mult[band_c3*12 +: 12];
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [27:0] rate_product = rate * multiplier;
+  wire [27:0] rate_product = rate * rate_multiplier_c3;
   /* verilator lint_on UNUSEDSIGNAL */
   wire [15:0] rate_scaled = (rate_product[27:24] != 4'd0) ? 16'hFFFF : rate_product[23:8];
 

@@ -223,10 +223,12 @@ reg [15:0] fill_voltage_c2;
 reg        valid_c3;
 reg [2:0]  fill_c3;
 reg [9:0]  column_c3;
-reg [3:0]  band_c3;
+reg [11:0] rate_multiplier_c3;
 reg [15:0] fill_voltage_c3;
 
 // C2: row band count
+// The band's rate multiplier is selected here, a stage ahead of the rate
+// product, because the select and the product together miss C4 once routed.
 reg [3:0] band;
 integer bit_index;
 
@@ -251,7 +253,7 @@ always @(posedge clk or negedge rst_n) begin
         valid_c3 <= 1'b0;
         fill_c3 <= 3'd0;
         column_c3 <= 10'd0;
-        band_c3 <= 4'd0;
+        rate_multiplier_c3 <= 12'd0;
         fill_voltage_c3 <= 16'd0;
     end
     else begin
@@ -268,7 +270,7 @@ always @(posedge clk or negedge rst_n) begin
         valid_c3 <= valid_c2;
         fill_c3 <= fill_c2;
         column_c3 <= column_c2;
-        band_c3 <= band_c2;
+        rate_multiplier_c3 <= rate_mult[band_c2*12 +: 12];
         fill_voltage_c3 <= fill_voltage_c2;
     end
 end
@@ -468,10 +470,9 @@ odc_coeff_unit #(
     .test_enable        (test_enable),
     .valid_c3           (valid_c3),
     .odd_c3             (column_c3[0]),
-    .band_c3            (band_c3),
+    .rate_multiplier_c3 (rate_multiplier_c3),
     .position_q         (position_q),
     .width_time         (width_time),
-    .rate_mult          (rate_mult),
     .settle_fraction_c8 (settle_fraction_c8),
     .gain_c8            (gain_c8),
     .unreachable_c8     (unreachable_c8)

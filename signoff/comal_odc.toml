@@ -2,10 +2,14 @@ include = "signoff/comal_odc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder can be another run's: signoff run ... -D build=build/NAME
+[vars]
+build = "build/comal_odc"
+
 [files]
-synth = "build/comal_odc/1_2_yosys.v"
-odb = "build/comal_odc/6_final.odb"
-gds = "build/comal_odc/6_final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -53,10 +57,17 @@ name = ["pix_data[0]", "pix_data[1]", "pix_data[2]", "pix_data[3]", "pix_data[4]
 modes = ["scan"]
 input_ns = [1.0, 6.0]
 
+# Every output keeps the bus budget against the forwarded clock while the chains shift.
 [[timing.port]]
-name = ["out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]", "out_data[4]", "out_data[5]", "out_data[6]", "out_data[7]"]
+name = ["out_data*", "out_valid"]
 modes = ["scan"]
 output_ns = [-1.0, 4.5]
+
+# BIST status: the tester reads levels after done, with a 2.0 ns receive setup.
+[[timing.port]]
+name = ["out_data*", "out_valid"]
+modes = ["bist"]
+output_ns = [-1.0, 2.0]
 
 [[inserted]]
 hold = { scan_en = 0, "u_scan_out_mux_*/S" = 0 }
@@ -68,3 +79,30 @@ reason = "the floorplan stage swaps every flop but the synchronizer first stages
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# Clock-domain crossings
+# Synthesis merges each binary pointer's top bit with the equal top bit of its
+# Gray copy, so that register carries the Gray MSB across.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_output_fifo.read_gray", "u_output_fifo.write_gray", "u_output_fifo.read_binary[4]", "u_output_fifo.write_binary[4]", "u_core.ready", "u_output_if.out_ready_q"]
+modes = ["func"]
+reason = "Gray pointers of both FIFOs and the two ready flags, each into a two-flop synchronizer of the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.memory", "u_output_fifo.memory"]
+modes = ["func"]
+reason = "FIFO words, read only behind the synchronized write pointer of the same FIFO"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "each domain's reset synchronizer asserts at once and releases after two edges of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_data", "pix_de", "pix_vsync"]
+modes = ["bist"]
+reason = "in bist mode the pixel bus is unused: its capture registers run on core_clk and the BIST reads no pixel input"

@@ -64,3 +64,38 @@ proc find_macro {pattern} {
     }
     return [lindex $found 0]
 }
+
+# Buffer chains left by setup repair
+# repair_timing can string many single-fanout rebuffer cells on a side path
+# and then fail on that path. Every rebuffer cell that drives or is driven by
+# another one alone is taken out again. remove_buffers strips every buffer in
+# the design when it is given no names, so it only runs with a list.
+proc remove_buffer_chains {} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set sinks {}
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend sinks [$sink getInst]
+                }
+            }
+            if {[llength $sinks] == 1 && [string match rebuffer* [[lindex $sinks 0] getName]]} {
+                dict set chained [$inst getName] 1
+                dict set chained [[lindex $sinks 0] getName] 1
+            }
+        }
+    }
+    set names [dict keys $chained]
+    puts "Removing [llength $names] chained rebuffer cells"
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+}

@@ -12,6 +12,38 @@ foreach sram $srams {
     lappend corner_libs(fast) $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 }
 
+# Sign-off extracts with the kit's nominal rules and takes 1.12 times their
+# capacitance at the slow corner and 0.88 times at the fast one. The platform's
+# wire estimates are scaled the same way, corner by corner, so that repair
+# sees the loads that sign-off will.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+
+proc scale_corner_rc {corners} {
+    global platform capacitance_scale
+    set settings [open $platform/setRC.tcl]
+    set scaled 0
+    foreach line [split [read $settings] "\n"] {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
+            foreach corner $corners {
+                set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                    -capacitance [expr {$capacitance * $capacitance_scale($corner)}]
+            }
+            incr scaled
+        } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind resistance capacitance]} {
+            foreach corner $corners {
+                set_wire_rc $kind -corner $corner -resistance $resistance \
+                    -capacitance [expr {$capacitance * $capacitance_scale($corner)}]
+            }
+            incr scaled
+        }
+    }
+    close $settings
+    if {$scaled != 7} {
+        error "expected 5 layer and 2 wire settings in setRC.tcl, scaled $scaled"
+    }
+}
+
 proc load_corners {odb {corners {slow fast}}} {
     global platform corner_libs
     define_corners {*}$corners
@@ -22,6 +54,7 @@ proc load_corners {odb {corners {slow fast}}} {
     }
     read_db $odb
     source $platform/setRC.tcl
+    scale_corner_rc $corners
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
@@ -57,4 +90,40 @@ proc read_stage_sdc {} {
     read_flow_sdc
     set select_net [get_nets -of_objects [get_pins u_pix_clock_mux.u_mux/S]]
     set_case_analysis 0 [get_pins -of_objects $select_net -filter "direction == input"]
+}
+
+# Output paths
+# The cells from each output register to its pad, and the nets that they
+# drive, are set dont_touch while repair runs with both corners loaded. The
+# walk ends at the output register, or at a tie cell on a constant bit.
+proc hold_output_paths {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach port [get_ports {out_data[*] out_valid}] {
+        foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isPad]} {
+                set pin [get_pins [[$iterm getInst] getName]/c2p]
+            }
+        }
+        while {1} {
+            set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+            lappend cells $cell
+            set cell_name [get_full_name $cell]
+            set pin [get_pins -quiet $cell_name/[expr {[string match *u_scan_out_mux_* $cell_name] ? "A0" : "A"}]]
+            if {[string match *u_output_if.* $cell_name] || [llength $pin] == 0} {
+                break
+            }
+        }
+    }
+    puts "Holding [llength $cells] cells on the output paths"
+    set nets [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+    set_dont_touch $cells
+    set_dont_touch $nets
+    return [list $cells $nets]
+}
+
+proc release_output_paths {paths} {
+    lassign $paths cells nets
+    unset_dont_touch $cells
+    unset_dont_touch $nets
 }

@@ -106,6 +106,7 @@ report_clock_latency > $reports/5_cts_latency.rpt
 # one session the forwarded clock's latency mixes them, so the output bus is
 # repaired alone at the fast corner in the next step.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -verbose
 
 # Legalization

@@ -13,9 +13,17 @@ read_stage_sdc
 # Long routed nets break the ratio again, so diodes go in and the router
 # repairs around them. SKIP_ANTENNA_REPAIR leaves the routed database as it
 # is, for a report while that repair is still open.
+# On routed wires the repair takes one iteration a round, so up to three
+# rounds run, each followed by the router.
 if {![info exists ::env(SKIP_ANTENNA_REPAIR)]} {
-    if {[repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10]} {
+    for {set round 1} {$round <= 3} {incr round} {
+        if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+            break
+        }
         detailed_route -output_drc $reports/6_3_route_drc.rpt -verbose 1
+        if {[check_antennas] == 0} {
+            break
+        }
     }
 }
 check_antennas -report_file $reports/6_3_antennas.rpt
@@ -88,11 +96,16 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # Extracted timing
+# The nominal extraction is the hand-off view. The corner views take its
+# capacitance times 1.12 (slow) and 0.88 (fast), as sign-off does.
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+# adjust_rc scales the extracted values, not the last adjusted ones.
 foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/6_final.spef
+    adjust_rc -cc_factor $capacitance_scale($corner) -gndc_factor $capacitance_scale($corner)
+    write_spef $build/6_final_$corner.spef
+    read_spef -corner $corner $build/6_final_$corner.spef
 }
 report_corners 6_final
 

@@ -37,6 +37,7 @@ puts [format "Cells take %.1f%% of the row area; placement density %.2f" [expr {
 # Global placement
 global_placement -density $density -timing_driven -routability_driven
 source flow/scripts/scan_stitch.tcl
+source flow/scripts/spares.tcl
 
 # Electrical repair
 estimate_parasitics -placement
@@ -52,6 +53,7 @@ estimate_parasitics -placement
 report_wns > $reports/4_place_wns_unrepaired.rpt
 report_tns > $reports/4_place_tns_unrepaired.rpt
 repair_timing -setup
+remove_buffer_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,10 +17,39 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 global_route -congestion_report_file $reports/6_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_corners 6_1_grt_unrepaired
+
+# Output paths
+# The delay chains ahead of the output pads are sized against the forwarded
+# clock at one corner at a time. With both corners loaded its latency mixes
+# them, and repair would see false misses there, so the path from each output
+# register to its pad is held as it is.
+set output_paths [hold_output_paths]
+
+# Repair with global-route parasitics
+# Wires found by the router are longer than placement estimated, so slew and
+# setup are repaired again here, then hold at the fast corner. The slew margin
+# covers the SRAM inputs, whose limit is 20% lower at the typical corner than
+# at the slow one, and the typical corner is not loaded here.
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt
+release_output_paths $output_paths
+estimate_parasitics -global_routing
 report_corners 6_1_grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_grt_electrical.rpt
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+# A wider margin here leaves fewer nets for the rounds after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_antennas -report_file $reports/6_1_antennas.rpt
 check_placement -verbose
 

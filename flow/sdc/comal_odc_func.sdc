@@ -40,15 +40,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
 # Pixel input
+# pix_clk is forwarded with the bus, so the budget counts from the edge at its pad.
 set pixel_inputs [get_ports {pix_data[*] pix_de pix_vsync}]
-set outside [at_mean_arrival pix_clk]
-set_input_delay {*}$outside -max 6.0 $pixel_inputs
-set_input_delay {*}$outside -min 1.0 $pixel_inputs
+set_input_delay -clock pix_clk -max 6.0 $pixel_inputs
+set_input_delay -clock pix_clk -min 1.0 $pixel_inputs
 
 if {$scan_en_free} {
+    source /opt/signoff/sdc.tcl
     set outside [at_mean_arrival core_clk]
     set_input_delay {*}$outside 1.0 [get_ports scan_en]
 }

@@ -27,8 +27,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
 # Scan ports, the low bytes of both buses
 set scan_in_names {}
 set scan_out_names {}
@@ -39,9 +37,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set scan_inputs [get_ports $scan_in_names]
 set scan_outputs [get_ports $scan_out_names]
 
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 6.0 $scan_inputs
-set_input_delay {*}$outside -min 1.0 $scan_inputs
+# The tester's scan clock is core_clk at its pad, and the scan-in budget counts from that edge.
+set_input_delay -clock core_clk -max 6.0 $scan_inputs
+set_input_delay -clock core_clk -min 1.0 $scan_inputs
 set_output_delay -clock out_clk_fwd -max 4.5 $scan_outputs
 set_output_delay -clock out_clk_fwd -min -1.0 $scan_outputs
 
@@ -56,12 +54,15 @@ for {set bit 8} {$bit < 45} {incr bit} {
 }
 set other_inputs [get_ports $other_in_names]
 set other_outputs [get_ports $other_out_names]
-# The tester holds the other inputs and ignores the other outputs while it shifts,
-# so they are asynchronous here and only bounded by the core period.
+# The tester holds the other inputs while it shifts, so they are asynchronous
+# here and only bounded by the core period.
 set_max_delay 8.333 -ignore_clock_latency -from $other_inputs
 set_false_path -hold -from $other_inputs
-set_max_delay 8.333 -ignore_clock_latency -to $other_outputs
-set_false_path -hold -to $other_outputs
+# The other outputs switch with the chains' flops and keep the bus budget
+# against the forwarded clock. A bound by the core period alone would not hold
+# the functional mode's hold delay ahead of every pad.
+set_output_delay -clock out_clk_fwd -max 4.5 $other_outputs
+set_output_delay -clock out_clk_fwd -min -1.0 $other_outputs
 
 # Reset
 # rst_n is asynchronous and here clears every flop directly, so bound it by the core period and drop hold.
