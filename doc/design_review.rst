@@ -190,3 +190,19 @@ These changes have not yet had a review of their own.
    * - ``NUM_WIDTHS`` is 3 instead of 4.
      - It is the value nearest the planned cell count (``runs/``, run 1).
      - all cases are generated for three widths
+   * - The row band's rate multiplier is registered at C3, a stage ahead of the
+       rate product.
+     - With the select and the product in one stage, every bit of ``rate_c4``
+       missed setup after global routing, by up to 0.86 ns (``runs/``, run 7).
+       The change is at RTL freeze, and adds no latency.
+     - the bench runs (unchanged latency), placed timing of run 8
+   * - The pixel and scan-in budgets count from the clock's edge at its pad.
+     - The pixel clock is forwarded with the bus, and sign-off's port check
+       counts from the pin edge at pads (``runs/``, run 7).
+     - sign-off ``sdc`` and ``slack`` checks of run 8
+   * - Both records of a position entry are scaled at C4, and the pixel's
+       rate is selected after the products.
+     - With the band select gone, the record select ahead of the multiplier
+       still missed by 0.26 ns after global routing (``runs/``, run 8). One more
+       16 by 12 bit multiplier.
+     - the bench runs, routed timing of run 9

@@ -16,7 +16,7 @@ chip where its first column sits on the panel.
 
 The chip is one flat level, ``comal_odc``, in IHP SG13G2 with its pad ring. The
 target is 120 MHz at the slow corner (1.08 V, 125 C), about 31,000 cells and
-seven SRAMs. RTL freeze has not been declared.
+seven SRAMs. The RTL is frozen (see RTL freeze).
 
 Operation in brief
 ------------------
@@ -307,7 +307,8 @@ register, and every SRAM output goes into a register with no logic between.
      - SRAM read access; read data captured straight from the SRAM pins; the
        row band's rate multiplier ``m_band`` registered
    * - C4
-     - record select, rate product ``r``, effective times ``t_w``; in each lane
+     - rate products of both records of the entry, then the pixel's record
+       select, giving ``r``; effective times ``t_w``; in each lane
        the pixel's half of the state word and ``diff = V_t - V_prev``
    * - C5
      - exponents ``x_w``
@@ -596,6 +597,16 @@ The SRAMs keep R0 or MX orientation, with their pins facing the logic that uses
 them. Data flows from the west and south-west inputs to the north, east and
 south-east outputs.
 
+Spare sets are placed after global placement. A set is a flop, a NAND, a NOR,
+an inverter and a mux in one row, with a tie-low and a tie-high cell driving
+every input, and the flop held in reset. The sets lie on a grid of about 185 um,
+with sets along the keep-out's west and south edges and more beside the macros,
+so that no core point outside the keep-out is more than 150 um from a set's
+centre. Over the middle of a two-port SRAM this cannot be met with 40 um halos:
+the SRAM is 219.8 um tall, and the nearest row is 150.8 um from its mid-line.
+Decap cells fill about a tenth of the free row area before detailed routing,
+and the rest of the rows get plain fill.
+
 Pads
 ~~~~
 
@@ -688,3 +699,42 @@ Every run prints ``latency_core_cycles``, its worst pixel from the sampling
 ``pix_clk`` edge to the presenting ``out_clk_fwd`` edge. ``tests/four_state``
 runs the RTL in Icarus from unknown state and fails if an output is unknown
 after reset.
+
+The final layout gets these checks of our own, besides the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - ``tools/scan_shift.py``
+     - a pattern shifted through any of the eight chains of the netlist comes
+       out changed
+   * - ``tests/bist_netlist/run.sh``
+     - the memory BIST of the final netlist does not pass in Icarus, or does not
+       fail on the one SRAM with a stuck-at bit
+   * - ``tools/check_spares.py``
+     - a point of the core outside the keep-out lies more than 150 um from a
+       complete spare set
+   * - ``tools/check_decap.py``
+     - decap covers less than 5% of the free row area
+   * - ``tools/check_tm2_spacing.py``
+     - two TopMetal2 lines, one wider than 5 um, run side by side for over 50 um
+       less than 5 um apart
+   * - ``flow/scripts/check_floorplan.py``
+     - utilization, the keep-out, pin sides, macro orientation, chains or the
+       routing layers differ from this document
+
+The SDC sets no slew limit on clock paths, so there is no clock-pin slew check
+of our own. The sign-off command's own clock check holds clock pins to 150 ps
+at the typical corner.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that scales both records of a position
+entry at C4. The last two changes came from routed timing: the row band's rate
+multiplier is registered at C3, and the record select follows the rate
+products, because either select ahead of the product missed C4. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+the design review lists it among the changes to the plan.

@@ -5,7 +5,7 @@
 // three lanes share it. We pick the pixel's position record, scale its rate by
 // the row band's multiplier, turn each width time into an exponent and
 // interpolate the settling tables. The core selects the band's multiplier at
-// C3, so C4 holds only the record select and the rate product. The interpolation products are split over
+// C3, so C4 holds only the rate products and the record select. The interpolation products are split over
 // C7 and C8, and C8 holds one copy of the result per lane, next to the lane
 // that reads it.
 
@@ -70,13 +70,16 @@ module odc_coeff_unit #(
   );
 
   // C4: record select, rate product
-  wire [31:0] record = odd_c3 ? position_q[63:32] : position_q[31:0];
-  wire [15:0] delay = record[15:0];
-  wire [15:0] rate = record[31:16];
+  // Both records of the entry are scaled and the pixel's result is picked
+  // last, because the select ahead of the multiplier missed C4 once routed.
+  wire [15:0] delay = odd_c3 ? position_q[47:32] : position_q[15:0];
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [27:0] rate_product = rate * rate_multiplier_c3;
+  wire [27:0] even_product = position_q[31:16] * rate_multiplier_c3;
+  wire [27:0] odd_product = position_q[63:48] * rate_multiplier_c3;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [15:0] rate_scaled = (rate_product[27:24] != 4'd0) ? 16'hFFFF : rate_product[23:8];
+  wire [15:0] even_scaled = (even_product[27:24] != 4'd0) ? 16'hFFFF : even_product[23:8];
+  wire [15:0] odd_scaled = (odd_product[27:24] != 4'd0) ? 16'hFFFF : odd_product[23:8];
+  wire [15:0] rate_scaled = odd_c3 ? odd_scaled : even_scaled;
 
   // C4: effective times
   wire [NUM_WIDTHS*16-1:0] time_effective;

@@ -93,12 +93,15 @@ proc read_stage_sdc {} {
 }
 
 # Output paths
-# The cells from each output register to its pad, and the nets that they
-# drive, are set dont_touch while repair runs with both corners loaded. The
-# walk ends at the output register, or at a tie cell on a constant bit.
+# The cells after each output register up to its pad, and the nets from the
+# register's output on, are set dont_touch while repair runs with both corners
+# loaded. The register itself stays free, because hold repair cannot buffer
+# ahead of a dont_touch load and stops with an error. The walk ends at the
+# output register, or at a tie cell on a constant bit.
 proc hold_output_paths {} {
     set block [ord::get_db_block]
     set cells {}
+    set nets {}
     foreach port [get_ports {out_data[*] out_valid}] {
         foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
             if {[[[$iterm getInst] getMaster] isPad]} {
@@ -106,17 +109,21 @@ proc hold_output_paths {} {
             }
         }
         while {1} {
-            set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-            lappend cells $cell
+            set net [get_nets -of_objects $pin]
+            lappend nets $net
+            set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
             set cell_name [get_full_name $cell]
+            if {[string match *u_output_if.* $cell_name]} {
+                break
+            }
+            lappend cells $cell
             set pin [get_pins -quiet $cell_name/[expr {[string match *u_scan_out_mux_* $cell_name] ? "A0" : "A"}]]
-            if {[string match *u_output_if.* $cell_name] || [llength $pin] == 0} {
+            if {[llength $pin] == 0} {
                 break
             }
         }
     }
-    puts "Holding [llength $cells] cells on the output paths"
-    set nets [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+    puts "Holding [llength $cells] cells and [llength $nets] nets on the output paths"
     set_dont_touch $cells
     set_dont_touch $nets
     return [list $cells $nets]
