@@ -178,22 +178,20 @@ for net in block.getNets():
         continue
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
-    point = None
     while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
-        layer = decoder.getLayer() if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
-                                                 odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE) else None
-        if layer is not None:
-            point = None
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
             if layer.getType() == "ROUTING" and levels[layer.getName()] > levels[top_layer]:
                 high_signal[net.getName()] = layer.getName()
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            here = (decoder.getPoint_ext() if opcode == odb.dbWireDecoder.POINT_EXT else decoder.getPoint())[:2]
-            start = point or here
-            if touches_keepout(min(start[0], here[0]), min(start[1], here[1]), max(start[0], here[0]), max(start[1], here[1])):
-                wired.add(net.getName())
-            point = here
-        elif opcode == odb.dbWireDecoder.RECT:
-            if touches_keepout(*decoder.getRect()):
+    # Shapes as the router drew them, patches included, for the keep-out
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape.getBox()
+            if box.xMax() > keepout[0] and box.xMin() < keepout[2] and box.yMax() > keepout[1] and box.yMin() < keepout[3]:
                 wired.add(net.getName())
 result("routing/top_layer", not high_signal, f"signal wires above {top_layer}: {some(high_signal) or 'none'}")
 high_supply = set()

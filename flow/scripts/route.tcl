@@ -37,7 +37,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+
+# Removing a chain leaves nets whose global routes no longer join, so the
+# estimate falls back to placement while the router rejoins them.
+estimate_parasitics -placement
+global_route -start_incremental
 remove_buffer_chains
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_chains.rpt
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
