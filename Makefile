@@ -89,9 +89,13 @@ $(BUILD)/6_final.odb: $(BUILD)/5_cts.odb $(STAMPS)/route
 	openroad -exit -no_init -threads 8 flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/6_2_detail_route.log
 	openroad -exit -no_init -threads 8 flow/scripts/final.tcl 2>&1 | tee $(BUILD)/6_3_final.log
 
+# The stream first, then the seal ring and the tiled metal fill
 gds: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/scripts/gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/scripts/gds.py flow/scripts/gds_finish.py
+	mkdir -p $(BUILD)/objects
 	klayout -zz -r flow/scripts/gds.py -rd build=$(BUILD)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+		klayout -n sg13g2 -zz -r flow/scripts/gds_finish.py -rd build=$(BUILD)
 
 # Hand-off views of the routed design
 HANDOFF := build/handoff

@@ -75,6 +75,41 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - 0 (router)
      - not read
 
+   * - 7, whole sign-off on run 6; repair after global route on run 6's tree
+     - 13d540c (run 6), scripts of 5d03ee4 (repair trial)
+     - sign-off; repair trial stopped in detailed route
+     - -1.532 (sign-off); -0.863 at global route after repair
+     - -26.69 (49 endpoints, sign-off)
+     - -0.227 (scan and bist, slow corner)
+     - none
+     - 94 (density only, no fill)
+     - 0.919 (sign-off)
+
+   * - 8, full pass to GDS with seal ring and fill, whole sign-off
+     - RTL of 5d03ee4, scripts of b87543a
+     - sign-off
+     - setup met in every mode and corner (sign-off)
+     - 0
+     - -0.008 (scan and bist, fast corner, 3 endpoints)
+     - none
+     - @RUN8_DRC@
+     - 0.947 (sign-off), 49.4% utilization
+
+   * - 9, frozen RTL to routing
+     - b87543a, route script of bdcc5f4
+     - routed, extracted (flow timing only)
+     - +0.051 (flow, slow corner)
+     - 0
+     - +0.039 (flow, fast corner)
+     - none
+     - 0 (router)
+     - not read
+
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
-``layout_place.png``, and the routed GDS of run 5 is ``layout_route.png``.
+``layout_place.png``, and the final GDS of run 8 is ``layout_final.png``
+(``flow/scripts/layout_png.py`` at 640 pixels).
+
+``signoff.csv`` holds the main figures of run 8, written by
+``signoff run --only size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage --record``;
+a later run's ``record`` check compares against it.

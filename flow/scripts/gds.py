@@ -1,4 +1,5 @@
-# GDS of comal_odc from 6_final.def, run from the repository root:
+# GDS of comal_odc from 6_final.def, before seal ring and fill (gds_finish.py),
+# run from the repository root:
 #   klayout -zz -r flow/scripts/gds.py [-rd build=build/comal_odc]
 
 import os
@@ -90,7 +91,7 @@ if via_cells == 0:
     print("ERROR: no vias were read from the DEF")
     errors += 1
 
-out_file = os.path.join(build, "6_final.gds")
+out_file = os.path.join(build, "objects", "6_streamed.gds")
 merged.write(out_file)
 print("wrote {} with {} errors".format(out_file, errors))
 sys.exit(1 if errors else 0)

@@ -20,6 +20,32 @@ switch -regexp -matchvar match -- $view {
         write_abstract_lef -bloat_occupied_layers $handoff/comal_odc.lef
         write_verilog $handoff/comal_odc.v
         write_verilog -include_pwr_gnd $handoff/comal_odc_pg.v
+
+        # Pinout and spare-cell map, in um from the die's lower left corner
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set pinout [open $handoff/comal_odc_pinout.csv w]
+        puts $pinout "port,direction,x_um,y_um"
+        # Supplies have a pad on every edge and are listed in the specification.
+        foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$bterm getBBox]
+            puts $pinout [format "%s,%s,%.1f,%.1f" [$bterm getName] [string tolower [$bterm getIoType]] \
+                [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+        close $pinout
+        set spares [open $handoff/comal_odc_spares.csv w]
+        puts $spares "instance,cell,x_um,y_um"
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                lassign [$inst getLocation] x y
+                puts $spares [format "%s,%s,%.2f,%.2f" [$inst getName] [[$inst getMaster] getName] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            }
+        }
+        close $spares
     }
     {^sdc_(func|scan|bist)$} {
         # The mode's constraints with every port budget resolved against this

@@ -1,5 +1,5 @@
 # Picture of a GDS, run from the repository root:
-#   klayout -zz -r flow/scripts/layout_png.py -rd gds=FILE -rd png=FILE
+#   klayout -zz -r flow/scripts/layout_png.py -rd gds=FILE -rd png=FILE [-rd size=PIXELS]
 
 import os
 
@@ -14,4 +14,5 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(png, 900, 900)
+size = int(globals().get("size", 900))
+view.save_image(png, size, size)

@@ -6,95 +6,118 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. The design is not signed off: the flow in CI
-ends at placement (see Status).
+seven SRAMs, clocked at 120 MHz. The design is not signed off: the first whole
+sign-off run (run 8) ends SIGNOFF @VERDICT@, with the misses listed under Status.
 
-![Routed layout](runs/layout_route.png)
+![Final layout](runs/layout_final.png)
 
-The picture shows the routed GDS of run 5, the first pass through the clock
-tree, routing and GDS stages (without scan chains): the pad ring, the three
-SRAM strips and the core. The monitor keep-out is the empty square at the
-north-east.
+The picture is the final GDS of run 8: seal ring, pad ring, the three SRAM
+strips, the core with metal fill, and the monitor keep-out as the empty square
+at the north-east.
 
 ## Targets
 
-Figures name the run in `runs/` and the commit that produced them. "Not run"
-means that the stage or check that measures the target does not exist yet.
+Figures come from the whole sign-off run of run 8 (`signoff run` on the routed
+database built from the RTL of 5d03ee4 with the flow scripts of b87543a), unless
+the row names another run. Records are in `runs/`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, 250 ps uncertainty | slack >= 0 at 8.333 ns | WNS -0.08 ns, TNS -0.22 ns, placed with scan, ideal clocks | run 4, db6f830 |
-| Setup after routing, slow corner, extracted | slack >= 0 | WNS -0.950 ns, TNS -11.75 ns with scan (-0.477 ns without, run 5) | run 6, 13d540c |
-| Hold at the fast corner, 50 ps | slack >= 0 | WNS -0.030 ns, TNS -0.127 ns | run 6, 13d540c |
-| Pixel input delay | 1.0 to 6.0 ns | constrained; sdc check PASS in the early run | run 4, db6f830 |
-| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | constrained; not timed after a clock tree | |
-| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | bench, db6f830 |
-| Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | bench, db6f830 |
-| Size | about 31,000 cells | 51,241 logic cells at `NUM_WIDTHS = 3` | run 1, f5947af |
-| Starting core utilization | die set by the ring or by 53% | ring sets the die; 42.4% before scan, 46.2% placed with scan | runs 3 and 4 |
-| Scan | eight chains, balanced, lockup latches | 8 chains of 666 or 667 flops, 16 lockup latches, shift simulation passes | run 4, db6f830 |
-| Static IR drop per core rail | under 2% at 1.25 times the workload's power | not run | |
-| Antenna | clean | two nets left after the repair rounds | run 6, 13d540c |
-| Density after fill | within the rules | not run (no metal fill) | |
-| Decap | at least 5% of free row area | 10.3% | run 6, 13d540c |
-| Spare sets within 150 um | every core point outside the keep-out | not run | |
-| DRC and LVS with seal ring and fill | clean, no waiver | router: 0 markers; KLayout DRC and LVS not run | run 6, 13d540c |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 18 of 20 | CI, db6f830 |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | func +0.138 ns, scan +3.157 ns, bist +0.374 ns | 8 |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | func +0.041 at the fast corner (+0.217 slow) ns; scan and bist -0.008 ns at the fast corner (3 endpoints) | 8 |
+| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | 8 |
+| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 8 |
+| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | bench |
+| Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | bench |
+| Size | about 31,000 cells | 51,237 logic cells at `NUM_WIDTHS = 3` (synthesis: 104,693 with buffers and ties) | 7 |
+| Starting core utilization | die set by the ring or by 53% | ring sets the die; 47% after placement | 8 |
+| Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 8 |
+| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05%, VSS 0.71% at the workload's power, so about 1.3% and 0.9% at 1.25 times it; fed from the four pads of each rail | 8 |
+| Power on the workload | reported | 162.9 mW at the typical corner: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.2 mW in the clock trees | 8 |
+| Antenna | clean | 0 nets | 8 |
+| Density after fill | within the rules | @DENSITY@ | 8 |
+| Decap | at least 5% of free row area | 10.3% (`tools/check_decap.py`) | 8 |
+| Spare sets within 150 um | every core point outside the keep-out | 152 sets; 131 um worst off the macros, 159.0 um over the middle of the two-port SRAMs (miss) | 8 |
+| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | 8 |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC @DRC@; LVS @LVS@ | 8 |
+| Memory BIST on the final netlist | passes, and fails on a faulty SRAM | PASS: clean run in 20,486 core cycles; a stuck-at bit in gamma 0 sets only its fail bit | 8 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 8 |
+| Die and core | square, 96 pads | die 2580 x 2580 um (6.656 mm2), core 1849 x 1845 um (3.412 mm2) | 8 |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs
 the reference model's checks, a four-state run of the RTL, the bench with
-coverage and mutants through the sign-off command, the cell count, synthesis and the flow through placement, the early sign-off
-run on the placed database, and the floorplan check. From a clean checkout it took
-13 min 23 s on four threads (run 4).
+coverage and mutants through the sign-off command, the cell count, synthesis
+and the flow through placement, the early sign-off run on the placed database,
+the floorplan check and the scan shift simulation. From a clean checkout with an
+empty home folder it took 19 min 9 s on a loaded machine (commit b87543a).
 
 | Target | What it does |
 |---|---|
 | `make model-check` | model checks, settle tables and directed cases against their generators |
 | `make four-state` | Icarus run of the RTL from unknown state: no output may be unknown after reset |
-| `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
-| `make synth floorplan pdn place` | the stages, each saving its database in `build/comal_odc/` |
+| `make bench` | `signoff run --only lock,design,bench,mutants,coverage,goals` |
+| `make synth floorplan pdn place` | the stages, each saving its database in `build/comal_odc/`; placement adds the spare sets |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | `flow/scripts/check_floorplan.py` on the placed database, scan chains included |
+| `make check-floorplan` | `flow/scripts/check_floorplan.py`: utilization, keep-out, pins, macros, layers, scan chains |
 | `make scan-check` | shift simulation through all eight chains of the placed netlist |
-| `make cts route gds` | clock trees, routing with decap and fill, extraction, GDS (run 5) |
-| `make signoff` | fails: seal ring, metal fill, spares and the post-layout checks are not written yet |
+| `make cts` | clock trees, setup and hold repair, output delay chains, hold repair in bist and scan modes |
+| `make route` | global route with repair, antennas, decap, detailed route, antenna rounds, fill cells, extraction |
+| `make gds` | GDS, seal ring and metal fill |
+| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode |
+| `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit |
+| `make signoff` | every stage from a clean build, the hand-off views, `signoff run`, and the checks of our own on the final layout |
 
 Each stage reruns when the content of its inputs changes (`tools/stamp.sh`).
-`build/` may be a link to a scratch disk.
+`build/` may be a link to a scratch disk. The routing stages take about
+an hour on eight threads, and a whole sign-off run about 90 minutes, most of it
+in the DRC deck.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys, Verilator, Python 3, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+`$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and the IHP
+SG13G2 kit in `$PDK_ROOT`.
 
 ## Contents
 
 | Path | Contents |
 |---|---|
-| `doc/spec.rst` | the specification: arithmetic, pipeline, clocking, resets, floorplan |
+| `doc/spec.rst` | the specification: arithmetic, pipeline, clocking, resets, floorplan, checks, RTL freeze |
 | `doc/interface.rst` | ports, configuration words, registers and what happens where requests meet |
-| `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `doc/design_review.rst` | review findings with their fixes and covering tests, and later changes |
 | `rtl/` | Verilog, one module per file; `odc_settle_table.v` is generated by `tools/gen_settle_table.py` |
 | `model/` | bit-accurate reference model and its checks |
 | `tb/`, `tests/cases/` | top-level testbench and directed cases (generated by `tools/gen_cases.py`) |
-| `flow/` | ORFS synthesis settings, SDC by mode, floorplan, power grid and placement scripts |
+| `tests/four_state`, `tests/scan`, `tests/bist_netlist` | four-state, scan shift and final-netlist BIST benches |
+| `flow/` | ORFS synthesis settings, SDC by mode, and the stage scripts from floorplan to hand-off |
+| `tools/` | generators, the scan shift driver, and the spare, decap and TopMetal2 checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
 
 ## Status
 
-The RTL, model, bench, and the flow through scan insertion and placement are
-in place and run in CI. The clock tree and routing stages ran on the scan
-placement (run 6), and the GDS was streamed once, from run 5 without scan. Not yet written: seal ring,
-metal fill, spares, and the project's own post-layout scripts. `signoff/pending` lists
-every check that cannot pass until then. Known weaknesses:
+The RTL is frozen (see the specification). Every stage runs from the
+committed scripts to a GDS with seal ring and fill, and the whole sign-off
+command has run on that GDS (run 8). `signoff/pending` lists what it still
+misses, with figures:
 
+@MISSES@
+
+Known weaknesses:
+
+- Run 8 was built from the RTL before its last change (the record select after
+  the rate products, at RTL freeze). The two are equal in function, and the
+  sign-off `rtl` check compares the run 8 netlist with the frozen RTL. Run 9,
+  from the frozen RTL, was routed but not signed off.
 - Three mutants survive (`fill_c1`, `state_read_c1`, `fill_c11` never reset).
   Each is cleared again by the next clock edge in reset or overwritten by the
   state sweep, and no test at the pins shows them.
-- The logic is larger than planned (51,241 cells against about 31,000), because
-  the planned figure is too low for the 22 multipliers of the arithmetic.
+- The logic is larger than planned (51,237 cells against about 31,000), because
+  the planned figure is too low for the 23 multipliers of the arithmetic.
 - The SRAM fast-corner Liberty is characterised at -55 C, the only fast view in
   the kit, against the -40 C fast corner.
+- The final-netlist BIST runs without cell delays (0.1 ns on every flop output)
+  and with one stuck-at-1 bit per SRAM.
+- In bist mode the output bus is timed with a 2.0 ns receive setup of our own
+  choosing, because the tester reads the status as levels.
