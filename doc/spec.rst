@@ -607,6 +607,12 @@ the SRAM is 219.8 um tall, and the nearest row is 150.8 um from its mid-line.
 Decap cells fill about a tenth of the free row area before detailed routing,
 and the rest of the rows get plain fill.
 
+The GDS gets the kit's seal ring with its outer edge on the die edge, and
+tiled fill on Activ, GatPoly and Metal1 to TopMetal2 from our own script. Fill
+stays 5 um inside the seal ring and 1 um outside the keep-out, and keeps off
+the pads and, on Metal1 to Metal4, off the SRAMs. Every layer then lies within
+its density rules (run 8: Activ 37.2%, GatPoly 20.9%, metals 39% to 51%).
+
 Pads
 ~~~~
 

@@ -92,7 +92,7 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - 0
      - -0.008 (scan and bist, fast corner, 3 endpoints)
      - none
-     - @RUN8_DRC@
+     - 0 (DRC deck, seal ring and fill)
      - 0.947 (sign-off), 49.4% utilization
 
    * - 9, frozen RTL to routing
@@ -110,6 +110,8 @@ multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 8 is ``layout_final.png``
 (``flow/scripts/layout_png.py`` at 640 pixels).
 
-``signoff.csv`` holds the main figures of run 8, written by
-``signoff run --only size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage --record``;
-a later run's ``record`` check compares against it.
+``signoff.csv`` holds the main figures of run 8. ``signoff run`` wrote it in
+two ``--record`` runs on run 8's database, ``--only
+size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage`` and
+``--only sdc,constrained,exceptions``; a later run's ``record`` check compares
+against it.

@@ -79,10 +79,24 @@ From the log (abridged)::
      fail slew/func/typ_1p20V_25C: 164.12 ps (at most 150),
           u_core.u_lane_0.unreachable_c9[2]/CLK; 1 of 5378 pins, in every mode
    PASS  sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3
-   PASS  crossings, antenna, bench, coverage, mutants, gatesim, power, equiv
+   PASS  crossings, antenna, bench, coverage, mutants, gatesim, power, equiv, drc, lvs
    ir     VDD 1.05% static drop at the workload's power (limit 1.6%)
 
-@SIGNOFF_REST@
+The other checks: structure, placement, grid, parasitics, corners, macros,
+gatesim, power, routing, ir and lvs had nothing failing but the pending rows
+left from run 6, which the run had read at its start (``nothing fails under the
+pending row``); those rows are now gone. ``rtl`` passed against the frozen RTL,
+whose C4 differs from run 8's in structure only::
+
+   note: not a full proof: 37 of 18207 compare points rest on 20000 random cycles
+         (u_core.u_coeff.rate_c4[0], ...)
+
+LVS matched every pin and port of the GDS with seal ring and fill (22 items,
+SRAMs and pads as the kit's black boxes). Power was 162.9 mW on the workload,
+89.6 mW of it in the output pads, 16.7 mW in the SRAMs and 25.2 mW in the clock
+trees. The static drop was 1.05% on VDD and 0.71% on VSS. The DRC deck (6237 s) found nothing on
+the GDS with seal ring and fill, density included; it left out 1,109 markers
+inside the kit's black boxes, where a bond pad meets its I/O cell.
 
 Own checks on the final layout:
 

@@ -6,8 +6,11 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. The design is not signed off: the first whole
-sign-off run (run 8) ends SIGNOFF @VERDICT@, with the misses listed under Status.
+seven SRAMs, clocked at 120 MHz. The design is not signed off. The first whole
+sign-off run (run 8) ended SIGNOFF FAIL, because it read the pending list of
+the previous pass, whose rows no longer had anything under them. Its real
+misses are three small timing and load items and one spare-coverage figure,
+listed under Status.
 
 ![Final layout](runs/layout_final.png)
 
@@ -24,22 +27,22 @@ the row names another run. Records are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | func +0.138 ns, scan +3.157 ns, bist +0.374 ns | 8 |
-| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | func +0.041 at the fast corner (+0.217 slow) ns; scan and bist -0.008 ns at the fast corner (3 endpoints) | 8 |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | func +0.041 ns at the fast corner (+0.217 ns at the slow); scan and bist -0.008 ns at the fast corner (3 endpoints) | 8 |
 | Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | 8 |
 | Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 8 |
 | Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | bench |
 | Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | bench |
-| Size | about 31,000 cells | 51,237 logic cells at `NUM_WIDTHS = 3` (synthesis: 104,693 with buffers and ties) | 7 |
+| Size | about 31,000 cells | 51,456 logic cells at `NUM_WIDTHS = 3` (105,131 synthesised cells with buffers and ties) | 8 |
 | Starting core utilization | die set by the ring or by 53% | ring sets the die; 47% after placement | 8 |
 | Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 8 |
 | Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05%, VSS 0.71% at the workload's power, so about 1.3% and 0.9% at 1.25 times it; fed from the four pads of each rail | 8 |
-| Power on the workload | reported | 162.9 mW at the typical corner: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.2 mW in the clock trees | 8 |
+| Power on the workload | reported | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.2 mW in the clock trees | 8 |
 | Antenna | clean | 0 nets | 8 |
-| Density after fill | within the rules | @DENSITY@ | 8 |
+| Density after fill | within the rules | every layer within its rules, no 800 um window flagged (Activ 37.2%, GatPoly 20.9%, Metal1 to TopMetal2 39% to 51%) | 8 |
 | Decap | at least 5% of free row area | 10.3% (`tools/check_decap.py`) | 8 |
 | Spare sets within 150 um | every core point outside the keep-out | 152 sets; 131 um worst off the macros, 159.0 um over the middle of the two-port SRAMs (miss) | 8 |
 | TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | 8 |
-| DRC and LVS with seal ring and fill | clean, no waiver | DRC @DRC@; LVS @LVS@ | 8 |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (0; 1,109 markers where the kit's bond pads meet their I/O cells are inside black boxes and not counted); LVS clean, every pin and port on its net | 8 |
 | Memory BIST on the final netlist | passes, and fails on a faulty SRAM | PASS: clean run in 20,486 core cycles; a stuck-at bit in gamma 0 sets only its fail bit | 8 |
 | Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 8 |
 | Die and core | square, 96 pads | die 2580 x 2580 um (6.656 mm2), core 1849 x 1845 um (3.412 mm2) | 8 |
@@ -51,7 +54,7 @@ the reference model's checks, a four-state run of the RTL, the bench with
 coverage and mutants through the sign-off command, the cell count, synthesis
 and the flow through placement, the early sign-off run on the placed database,
 the floorplan check and the scan shift simulation. From a clean checkout with an
-empty home folder it took 19 min 9 s on a loaded machine (commit b87543a).
+empty home folder it took 16 min 23 s on a loaded machine (commit 26e5ed7).
 
 | Target | What it does |
 |---|---|
@@ -102,18 +105,31 @@ committed scripts to a GDS with seal ring and fill, and the whole sign-off
 command has run on that GDS (run 8). `signoff/pending` lists what it still
 misses, with figures:
 
-@MISSES@
+- hold -0.008 ns at the fast corner in scan and bist, on three Gray pointer
+  bits of the input FIFO into their synchronizer;
+- one position SRAM output (`A_DOUT[50]`) loaded with 66.83 fF against its
+  64 fF limit;
+- one clock pin at 164 ps of slew at the typical corner, against 150 ps;
+- spare coverage over the middle of the two-port SRAMs (159.0 um against
+  150 um), which the 40 um macro halos rule out;
+The first three are small enough for an ECO on the routed database, which is
+the next step; the spare coverage needs smaller halos on the SRAMs' non-pin
+edges.
 
 Known weaknesses:
 
 - Run 8 was built from the RTL before its last change (the record select after
-  the rate products, at RTL freeze). The two are equal in function, and the
-  sign-off `rtl` check compares the run 8 netlist with the frozen RTL. Run 9,
-  from the frozen RTL, was routed but not signed off.
+  the rate products, at RTL freeze). The two are equal in function: the
+  sign-off `rtl` check passed on the run 8 netlist against the frozen RTL, with
+  37 of 18,207 compare points (`rate_c4`) resting on 20,000 random cycles
+  rather than a proof. Run 9, from the frozen RTL, was routed but not signed
+  off.
+- The metal fill is not in the extracted parasitics, so its effect on timing
+  has not been measured.
 - Three mutants survive (`fill_c1`, `state_read_c1`, `fill_c11` never reset).
   Each is cleared again by the next clock edge in reset or overwritten by the
   state sweep, and no test at the pins shows them.
-- The logic is larger than planned (51,237 cells against about 31,000), because
+- The logic is larger than planned (51,456 cells against about 31,000), because
   the planned figure is too low for the 23 multipliers of the arithmetic.
 - The SRAM fast-corner Liberty is characterised at -55 C, the only fast view in
   the kit, against the -40 C fast corner.
