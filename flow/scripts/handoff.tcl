@@ -49,7 +49,7 @@ switch -regexp -matchvar match -- $view {
     }
     {^sdc_(func|scan|bist)$} {
         # The mode's constraints with every port budget resolved against this
-        # layout's clock arrivals, so the file stands without our helpers.
+        # layout's clock arrivals, so the file needs no sourced procedures.
         read_sdc flow/sdc/comal_odc_[lindex $match 1].sdc
         write_sdc -no_timestamp -digits 4 $handoff/comal_odc_[lindex $match 1].sdc
     }
