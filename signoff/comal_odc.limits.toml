@@ -2,7 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; the ceiling is twice that.
+# The planned size was about 31,000 cells; the ceiling is twice that. The
+# first synthesis at NUM_WIDTHS = 3 gave about 51,500 logic cells, which the
+# ceiling still covers.
 cells = 62000
 
 [limits]
@@ -82,3 +84,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_core_cycles"
 max = 24.0
+
+# Outline at RTL freeze: the 96-pad ring needs a 2580 um square die, larger
+# than 53% starting core utilization needs, so the ring sets it.
+[[goal]]
+figure = "die_area_um2"
+max = 6656400.0
