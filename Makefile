@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route gds handoff bist-netlist all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route eco final gds handoff bist-netlist all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -73,7 +73,13 @@ $(STAMPS)/cts: FORCE
 	@tools/stamp.sh $@ flow/scripts/cts.tcl flow/scripts/output_hold.tcl flow/scripts/test_hold.tcl $(STAGE_COMMON)
 
 $(STAMPS)/route: FORCE
-	@tools/stamp.sh $@ flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/scripts/final.tcl $(STAGE_COMMON)
+	@tools/stamp.sh $@ flow/scripts/route.tcl flow/scripts/test_hold.tcl flow/scripts/detail_route.tcl $(STAGE_COMMON)
+
+$(STAMPS)/eco: FORCE
+	@tools/stamp.sh $@ flow/scripts/extract.tcl flow/scripts/eco_find.tcl flow/scripts/eco.tcl $(STAGE_COMMON)
+
+$(STAMPS)/final: FORCE
+	@tools/stamp.sh $@ flow/scripts/final.tcl flow/scripts/sram_loads.tcl $(STAGE_COMMON)
 
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
@@ -82,12 +88,48 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
 	MODE=bist $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_bist_hold.log
 	MODE=scan $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_scan_hold.log
 
-# Detailed routing runs on eight threads: it is most of the run time.
-route: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_cts.odb $(STAMPS)/route
+# Global route with repair in every mode, then detailed routing on eight
+# threads, which is most of the run time.
+route: $(BUILD)/6_2_droute.odb
+$(BUILD)/6_2_droute.odb: $(BUILD)/5_cts.odb $(STAMPS)/route
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/6_1_route.log
+	MODE=bist STAGE=grt $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/6_1_bist_hold.log
+	MODE=scan STAGE=grt $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/6_1_scan_hold.log
 	openroad -exit -no_init -threads 8 flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/6_2_detail_route.log
+
+# ECO on the routed database, in two rounds: the misses of each mode at each
+# corner, each read in a session of its own as sign-off reads them, then one
+# session that mends them and routes the touched nets. The second round finds
+# what the first one's routing left.
+ECO_MODES := func scan bist
+ECO_CORNERS := slow typ fast
+
+eco: $(BUILD)/6_2_eco.odb
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_2_droute.odb $(STAMPS)/eco
+	input=6_2_droute; \
+	for round in 1 2; do \
+		STAGE=$$input $(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/$${input}_extract.log 2>&1; \
+		for mode in $(ECO_MODES); do \
+			for corner in $(ECO_CORNERS); do \
+				STAGE=$$input MODE=$$mode CORNER=$$corner openroad -exit -no_init -threads 1 \
+					flow/scripts/eco_find.tcl > $(BUILD)/$${input}_misses_$${mode}_$$corner.log 2>&1 & \
+			done; \
+			wait -n; wait -n; wait -n; \
+		done; \
+		for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+			grep -q "^ECO list for $$mode at $$corner:" $(BUILD)/$${input}_misses_$${mode}_$$corner.log \
+				|| { echo "eco_find failed for $$mode at $$corner on $$input" >&2; exit 1; }; \
+		done; done; \
+		STAGE=$$input OUTPUT=6_2_eco_$$round openroad -exit -no_init -threads 8 flow/scripts/eco.tcl \
+			2>&1 | tee $(BUILD)/6_2_eco_$$round.log; \
+		input=6_2_eco_$$round; \
+	done
+	cp $(BUILD)/6_2_eco_2.odb $(BUILD)/6_2_eco.odb
+
+final: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(BUILD)/6_2_eco.odb $(STAMPS)/final
 	openroad -exit -no_init -threads 8 flow/scripts/final.tcl 2>&1 | tee $(BUILD)/6_3_final.log
+	$(OPENROAD) flow/scripts/sram_loads.tcl 2>&1 | tee $(BUILD)/6_3_sram_loads.log
 
 # The stream first, then the seal ring and the tiled metal fill
 gds: $(BUILD)/6_final.gds
@@ -97,17 +139,33 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/scripts/gds.py flow/scripts/gds_
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 		klayout -n sg13g2 -zz -r flow/scripts/gds_finish.py -rd build=$(BUILD)
 
-# Hand-off views of the routed design
+# Hand-off views of the routed design, each then read back by the tool that
+# consumes it: the physical views and models in one session, then the timing
+# views at each corner in each mode, one pair a session as at sign-off
 HANDOFF := build/handoff
-HANDOFF_VIEWS := abstract sdc_func sdc_scan sdc_bist lib_slow lib_fast
+HANDOFF_VIEWS := abstract sdc_func sdc_scan sdc_bist lib_slow lib_typ lib_fast
+HANDOFF_READS := views $(foreach corner,slow typ fast,$(addprefix $(corner)_,func scan bist))
 
 handoff: $(BUILD)/6_final.gds
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for view in $(HANDOFF_VIEWS); do \
-		VIEW=$$view HANDOFF=$(HANDOFF) $(OPENROAD) flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF)/$$view.log; \
+		COMAL_BUILD=$(BUILD) VIEW=$$view HANDOFF=$(HANDOFF) $(OPENROAD) flow/scripts/handoff.tcl 2>&1 \
+			| tee $(HANDOFF)/$$view.log; \
 	done
 	cp $(BUILD)/6_final.gds $(HANDOFF)/comal_odc.gds
-	cp $(BUILD)/6_final.spef $(HANDOFF)/comal_odc.spef
+	cp $(BUILD)/6_final_slow.spef $(HANDOFF)/comal_odc_slow.spef
+	cp $(BUILD)/6_final.spef $(HANDOFF)/comal_odc_typ.spef
+	cp $(BUILD)/6_final_fast.spef $(HANDOFF)/comal_odc_fast.spef
+	$(OPENROAD) -python tools/scan_chains.py $(BUILD)/6_final.odb --record $(BUILD)/scan_chains.txt \
+		--out $(HANDOFF) 2>&1 | tee $(HANDOFF)/scan_chains.log
+	$(OPENROAD) -python tools/pinout.py $(BUILD)/6_final.odb --out $(HANDOFF)/comal_odc_pinout.csv \
+		--check doc/pinout.csv 2>&1 | tee $(HANDOFF)/pinout.log
+	for read in $(HANDOFF_READS); do \
+		COMAL_BUILD=$(BUILD) READ=$$read HANDOFF=$(HANDOFF) $(OPENROAD) flow/scripts/handoff_read.tcl 2>&1 \
+			| tee $(HANDOFF)/read_$$read.log; \
+	done
+	grep -h '^read back' $(HANDOFF)/read_*_*.log
 
 # Constraints and taps on the placed database
 early: $(BUILD)/4_place.odb

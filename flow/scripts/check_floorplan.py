@@ -298,6 +298,7 @@ for edge, expected in slots.items():
 
 # Macros, by the region table
 halo = float(setting("macro_halo"))
+side_halo = float(setting("macro_side_halo"))
 by_name = {}
 for inst in macros:
     found = re.search(r"u_(gamma|state)_(\d)\.u_sram$|u_(position)\.u_sram$", inst.getName())
@@ -338,13 +339,20 @@ strip_b = sorted((by_name[name].getBBox() for name, (low, _, _) in strips.items(
 gaps = [um(right.xMin() - left.xMax()) for left, right in zip(strip_b, strip_b[1:])]
 result("macros/channel", bool(gaps) and min(gaps) >= channel_min, f"strip B gaps {gaps} um, at least {channel_min:g}")
 
+# The full halo on the pin edge, the side halo on the other three
 crowded = []
 for inst in macros:
     box = inst.getBBox()
-    reach = [box.xMin() - halo * dbu, box.yMin() - halo * dbu, box.xMax() + halo * dbu, box.yMax() + halo * dbu]
+    pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+    middle = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / max(len(pins), 1)
+    north = middle > (box.yMin() + box.yMax()) / 2
+    below = (side_halo if north else halo) * dbu
+    above = (halo if north else side_halo) * dbu
+    reach = [box.xMin() - side_halo * dbu, box.yMin() - below, box.xMax() + side_halo * dbu, box.yMax() + above]
     near = [cell.getName() for cell in placed_cells if overlaps(cell.getBBox(), *reach)]
     crowded += [f"{cell} by {inst.getName()}" for cell in near]
-result("macros/halo", not crowded, f"cells within {halo:g} um of a macro: {some(crowded) or 'none'}")
+result("macros/halo", not crowded,
+       f"cells within {halo:g} um of a macro's pin edge or {side_halo:g} um of its other edges: {some(crowded) or 'none'}")
 
 cut_layers = {layer.getName() for layer in tech.getLayers() if layer.getType() == "CUT"}
 unreached = []

@@ -17,11 +17,41 @@ set core_low 365
 set core_high 2215
 set keepout {1915 1915 2215 2215}
 set macro_halo 40
+set macro_side_halo 20
 set channel_min 100
 
 # Signal routing may use every layer up to TopMetal2, the specification's top layer.
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
+
+# Halo of a macro in database units, as {x_low y_low x_high y_high}: the full
+# halo on the edge that holds its signal pins, the side halo on the others.
+proc macro_halo_box {inst} {
+    global macro_halo macro_side_halo
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set pin_y 0.0
+    set pin_count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+        incr pin_count
+    }
+    set side [expr {round($macro_side_halo * $dbu)}]
+    set full [expr {round($macro_halo * $dbu)}]
+    set low $side
+    set high $side
+    if {$pin_count > 0 && $pin_y / $pin_count > ([$box yMin] + [$box yMax]) / 2.0} {
+        set high $full
+    } else {
+        set low $full
+    }
+    return [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $low}] \
+        [expr {[$box xMax] + $side}] [expr {[$box yMax] + $high}]]
+}
 
 proc read_slow_corner {} {
     global kit platform srams
@@ -52,6 +82,16 @@ proc set_routing {} {
 }
 
 # Instance of a block master whose name matches the pattern, exactly one
+# Global-route capacity
+# Metal2 carries most pin access and is kept light, which halves the detailed
+# routing time here.
+proc set_route_adjustments {} {
+    global max_routing_layer
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+}
+
 proc find_macro {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

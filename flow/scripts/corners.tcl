@@ -1,4 +1,4 @@
-# Slow and fast corners for the stages after placement
+# Slow, typical and fast corners for the stages after placement
 
 set corner_libs(slow) [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -6,10 +6,14 @@ set corner_libs(slow) [list \
 set corner_libs(fast) [list \
     $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set corner_libs(typ) [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 # The kit ships the SRAMs' fast view at -55 C only.
 foreach sram $srams {
     lappend corner_libs(slow) $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
     lappend corner_libs(fast) $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 }
 
 # Sign-off extracts with the kit's nominal rules and takes 1.12 times their
@@ -18,6 +22,7 @@ foreach sram $srams {
 # sees the loads that sign-off will.
 set capacitance_scale(slow) 1.12
 set capacitance_scale(fast) 0.88
+set capacitance_scale(typ) 1.0
 
 proc scale_corner_rc {corners} {
     global platform capacitance_scale
@@ -133,4 +138,20 @@ proc release_output_paths {paths} {
     lassign $paths cells nets
     unset_dont_touch $cells
     unset_dont_touch $nets
+}
+
+# Extraction with the kit's nominal rules, written as PREFIX.spef, then a view
+# for each loaded corner with its capacitance scaled, as PREFIX_CORNER.spef,
+# which is read back for that corner.
+proc write_corner_spefs {prefix} {
+    global platform capacitance_scale
+    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $prefix.spef
+    # adjust_rc scales the extracted values, not the last adjusted ones.
+    foreach corner [sta::scenes] {
+        adjust_rc -cc_factor $capacitance_scale($corner) -gndc_factor $capacitance_scale($corner)
+        write_spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
 }

@@ -1,4 +1,4 @@
-# Detailed routing of comal_odc
+# Antennas, decap and detailed routing of comal_odc
 
 source flow/scripts/common.tcl
 source flow/scripts/corners.tcl
@@ -8,6 +8,65 @@ set_routing
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_stage_sdc
+
+# Global route
+# The repaired database of every mode is routed again for the guides that
+# antenna repair and the detailed router follow.
+set_route_adjustments
+global_route -congestion_report_file $reports/6_2_congestion.rpt
+
+# Antennas
+# A wider margin here leaves fewer nets for the rounds after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+check_antennas -report_file $reports/6_1_antennas.rpt
+check_placement -verbose
+
+# Decap
+# Decap goes in before detailed routing, where it stays clean. The placer
+# fills every gap with it, and only every few are kept, so about a tenth of
+# the free row area holds decap and the rest gets plain fill after routing.
+set row_area 0.0
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set row_area [expr {$row_area + double([$bounds dx]) * [$bounds dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW}} {
+        set bounds [$inst getBBox]
+        set cell_area [expr {$cell_area + double([$bounds getDX]) * [$bounds getDY]}]
+    }
+}
+set free_area [expr {$row_area - $cell_area}]
+# The placer stops on a gap it cannot fill, so the smallest fill cells come
+# along and are taken out again at once.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set decaps {}
+set decap_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]] && [string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    } elseif {[string match DECAP_* [$inst getName]]} {
+        lappend decaps $inst
+        set bounds [$inst getBBox]
+        set decap_area [expr {$decap_area + double([$bounds getDX]) * [$bounds getDY]}]
+    }
+}
+set keep_every [expr {max(1, int($decap_area / (0.10 * $free_area)))}]
+set kept_area 0.0
+set index 0
+foreach inst $decaps {
+    if {$index % $keep_every == 0} {
+        set bounds [$inst getBBox]
+        set kept_area [expr {$kept_area + double([$bounds getDX]) * [$bounds getDY]}]
+    } else {
+        odb::dbInst_destroy $inst
+    }
+    incr index
+}
+global_connect
+set decap_share [expr {100.0 * $kept_area / $free_area}]
+puts [format "Decap takes %.1f%% of the free row area" $decap_share]
 
 # Detailed route
 # ROUTE_END_ITERATION can stop the router early, when a few markers over a

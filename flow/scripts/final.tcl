@@ -3,7 +3,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/corners.tcl
 
-load_corners $build/6_2_droute.odb
+load_corners $build/6_2_eco.odb
 set_routing
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -98,23 +98,17 @@ write_verilog $build/6_final.v
 # Extracted timing
 # The nominal extraction is the hand-off view. The corner views take its
 # capacitance times 1.12 (slow) and 0.88 (fast), as sign-off does.
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-# adjust_rc scales the extracted values, not the last adjusted ones.
-foreach corner [sta::scenes] {
-    adjust_rc -cc_factor $capacitance_scale($corner) -gndc_factor $capacitance_scale($corner)
-    write_spef $build/6_final_$corner.spef
-    read_spef -corner $corner $build/6_final_$corner.spef
-}
+write_corner_spefs $build/6_final
 report_corners 6_final
 
 # Router and antenna counts
 # A missing router report counts as a failure, not as a clean route.
 set drc_count "no router report"
 set drc_report $reports/6_2_route_drc.rpt
-if {[file exists $reports/6_3_route_drc.rpt]} {
-    set drc_report $reports/6_3_route_drc.rpt
+foreach report {6_2_eco_1_route_drc.rpt 6_2_eco_2_route_drc.rpt 6_3_route_drc.rpt} {
+    if {[file exists $reports/$report]} {
+        set drc_report $reports/$report
+    }
 }
 if {[file exists $drc_report]} {
     set drc_count 0

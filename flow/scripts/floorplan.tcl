@@ -161,7 +161,7 @@ remove_buffers
 # Strips A and B face their pins north (MX) and strip C south (R0). Each
 # entry gives the macro's lower left corner in die um. The pin edges lie on
 # the strip bounds at 635, 1105 and 1645, the west edges 120 um inside the
-# core, and neighbours keep 120 um apart, so two halos leave a 40 um lane.
+# core, and neighbours keep 120 um apart, so two side halos leave an 80 um lane.
 set macro_plan {
     *u_gamma_0.u_sram   485     443.66  MX
     *u_state_0.u_sram   845     415.23  MX
@@ -187,42 +187,55 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Rows
-# Cutting the rows makes the macro halos: no cell can be placed within 40 um.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Cutting the rows makes the macro halos. The side halo goes all round each
+# macro, and the band that widens it to the full halo on the pin edge, where
+# the buses escape, is cut like the keep-out.
+proc cut_rows_in_box {box} {
+    set block [ord::get_db_block]
+    lassign $box box_low_x box_low_y box_high_x box_high_y
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMax] <= $box_low_y || [$bounds yMin] >= $box_high_y
+            || [$bounds xMax] <= $box_low_x || [$bounds xMin] >= $box_high_x} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_low [$bounds xMin]
+        set row_high [$bounds xMax]
+        set row_y [$bounds yMin]
+        odb::dbRow_destroy $row
+        set left_sites [expr {($box_low_x - $row_low) / $site_width}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_low $row_y $orient HORIZONTAL $left_sites $site_width
+        }
+        set right_start [expr {$row_low + (($box_high_x - $row_low + $site_width - 1) / $site_width) * $site_width}]
+        set right_sites [expr {($row_high - $right_start) / $site_width}]
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $site_width
+        }
+    }
+}
+
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_side_halo
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        cut_rows_in_box [macro_halo_box $inst]
+    }
+}
 
 # cut_rows leaves the placement blockage alone, so the keep-out loses its rows
 # here, and with them the follow-pins.
-foreach row [$block getRows] {
-    set bounds [$row getBBox]
-    if {[$bounds yMax] <= $box_low_y || [$bounds yMin] >= $box_high_y
-        || [$bounds xMax] <= $box_low_x || [$bounds xMin] >= $box_high_x} {
-        continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_low [$bounds xMin]
-    set row_high [$bounds xMax]
-    set row_y [$bounds yMin]
-    odb::dbRow_destroy $row
-    set left_sites [expr {($box_low_x - $row_low) / $site_width}]
-    if {$left_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $row_low $row_y $orient HORIZONTAL $left_sites $site_width
-    }
-    set right_start [expr {$row_low + (($box_high_x - $row_low + $site_width - 1) / $site_width) * $site_width}]
-    set right_sites [expr {($row_high - $right_start) / $site_width}]
-    if {$right_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $site_width
-    }
-}
+cut_rows_in_box [list $box_low_x $box_low_y $box_high_x $box_high_y]
 
 # The strip B channel keeps routing room between the halos, as the placer
 # would otherwise fill it and crowd the mouths of both pin rows.
 set position_ram [find_macro *u_position.u_sram]
 set state_ram [find_macro *u_state_1.u_sram]
-set channel_left [expr {[[$position_ram getBBox] xMax] / double($dbu) + $macro_halo}]
-set channel_right [expr {[[$state_ram getBBox] xMin] / double($dbu) - $macro_halo}]
+set channel_left [expr {[lindex [macro_halo_box $position_ram] 2] / double($dbu)}]
+set channel_right [expr {[lindex [macro_halo_box $state_ram] 0] / double($dbu)}]
 set channel_low [expr {[[$state_ram getBBox] yMin] / double($dbu)}]
 set channel_high [expr {[[$state_ram getBBox] yMax] / double($dbu)}]
 if {$channel_right > $channel_left} {

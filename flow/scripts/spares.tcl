@@ -40,10 +40,7 @@ foreach {kind name} $spare_cells {
 set spare_blocked {}
 foreach inst [$spare_block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set halo [expr {round($macro_halo * $spare_dbu)}]
-        lappend spare_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lappend spare_blocked [macro_halo_box $inst]
     }
 }
 lappend spare_blocked [lmap value $keepout {expr {round($value * $spare_dbu)}}]
@@ -178,8 +175,9 @@ proc spare_cover {centre} {
 
 # Best reach of each point
 # Stacked rows of equal span merge into one area where a set's centre can go.
-# Over the middle of a two-port SRAM, 300 um tall with its halos, no set can
-# come within the reach, so such a point aims 10 um above its best.
+# A point that no set can come within the aim of, such as one deep over a
+# macro, aims 10 um above its best, but no closer than 8 um to the reach,
+# since points between the 10 um grid points lie up to 7.1 um away.
 set spare_areas {}
 foreach row [lsort -real -index 1 $spare_rows] {
     lassign $row row_low row_y row_high row_top
@@ -210,7 +208,7 @@ foreach point $spare_points {
         set dy [expr {max(0.0, $bottom - $y, $y - $top_centre)}]
         set best [expr {min($best, hypot($dx, $dy))}]
     }
-    lappend spare_target [expr {max($spare_goal, $best + 10.0 * $spare_dbu)}]
+    lappend spare_target [expr {max($spare_goal, min($best + 10.0 * $spare_dbu, ($spare_reach - 8.0) * $spare_dbu))}]
 }
 
 # Square grid

@@ -1,0 +1,154 @@
+# ECO on a routed comal_odc database (STAGE, written again as OUTPUT): mends
+# what the per-mode, per-corner lists of eco_find.tcl name, then routes the
+# touched nets again
+
+source flow/scripts/common.tcl
+source flow/scripts/corners.tcl
+
+set stage $::env(STAGE)
+set output $::env(OUTPUT)
+load_corners $build/$stage.odb slow
+set_routing
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc flow/sdc/comal_odc_func.sdc
+read_spef $build/${stage}_slow.spef
+
+# Lists
+# Every mode at every corner must have its list, or the stage stops.
+foreach mode {func scan bist} {
+    foreach corner {slow typ fast} {
+        set list_file [open $reports/${stage}_misses_${mode}_$corner.txt]
+        foreach line [split [read $list_file] "\n"] {
+            if {$line eq ""} {
+                continue
+            }
+            if {![regexp {^(hold|setup|load|clock_slew) (\S+) (-?[0-9.]+)$} $line -> kind name value]} {
+                error "unparsed line in the $mode $corner list: $line"
+            }
+            if {![info exists worst($kind,$name)] || $value < $worst($kind,$name)} {
+                set worst($kind,$name) $value
+            }
+            lappend named($kind) $name
+        }
+        close $list_file
+    }
+}
+foreach kind {hold setup load clock_slew} {
+    set named($kind) [expr {[info exists named($kind)] ? [lsort -unique $named($kind)] : {}}]
+    puts "ECO list: [llength $named($kind)] $kind"
+}
+foreach name $named(setup) {
+    puts [format "setup miss %s %.3f ns, not mended here" $name $worst(setup,$name)]
+}
+
+proc pin_location {name} {
+    global dbu
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+if {[llength $named(hold)] + [llength $named(load)] + [llength $named(clock_slew)] == 0} {
+    puts "ECO: the lists name nothing to mend"
+    write_db $build/$output.odb
+    exit
+}
+
+# The router tracks every edit from here.
+set_route_adjustments
+global_route
+global_route -start_incremental
+set edits 0
+
+# Hold
+# Each listed endpoint gets delay cells ahead of it, enough for 50 ps of hold
+# slack at the fast corner, unless its setup slack at the slow corner, where a
+# cell is about 2.2 times slower, cannot pay for them.
+set delay_cells {{sg13g2_dlygate4sd3_1 0.26} {sg13g2_dlygate4sd2_1 0.15} {sg13g2_dlygate4sd1_1 0.11} {sg13g2_buf_1 0.06}}
+foreach name $named(hold) {
+    set need [expr {0.05 - $worst(hold,$name)}]
+    set chosen {}
+    set total 0.0
+    while {$total < $need} {
+        set pick [lindex $delay_cells 0]
+        foreach cell [lreverse $delay_cells] {
+            if {[lindex $cell 1] >= $need - $total} {
+                set pick $cell
+                break
+            }
+        }
+        lappend chosen [lindex $pick 0]
+        set total [expr {$total + [lindex $pick 1]}]
+    }
+    set setup_slack [get_property [get_pins $name] slack_max]
+    if {$setup_slack < 2.2 * $total + 0.05} {
+        puts [format "hold %s: %.3f ns, setup slack %.3f ns leaves no room for %.2f ns, not mended" \
+            $name $worst(hold,$name) $setup_slack $total]
+        continue
+    }
+    foreach cell $chosen {
+        incr edits
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [pin_location $name] \
+            -buffer_name eco_hold_$edits -net_name eco_hold_net_$edits
+    }
+    puts [format "hold %s: %.3f ns, %s" $name $worst(hold,$name) $chosen]
+}
+
+# Load
+# A driver over its capacitance limit gets a buffer beside it for its loads.
+foreach name $named(load) {
+    incr edits
+    set net [get_nets -of_objects [get_pins $name]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $name] \
+        -buffer_name eco_load_$edits -net_name eco_load_net_$edits
+    puts [format "load %s: %.4f pF over, buffered" $name [expr {-$worst(load,$name)}]]
+}
+
+# Clock pin slew
+foreach name $named(clock_slew) {
+    incr edits
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -location [pin_location $name] \
+        -buffer_name eco_clock_$edits -net_name eco_clock_net_$edits
+    [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
+    puts [format "clock pin %s: %.0f ps at the typical corner, buffered" $name [expr {$worst(clock_slew,$name) * 1000}]]
+}
+
+# Placement of the new cells
+# Every other cell but decap is locked, so only the new cells and the decap
+# around them move.
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+        lappend new_cells $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![string match DECAP_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Routing of the touched nets
+set touched {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $reports/${output}_route_drc.rpt -verbose 1
+puts "ECO: [llength $new_cells] cells added, [llength [lsort -unique $touched]] nets routed again"
+write_db $build/$output.odb

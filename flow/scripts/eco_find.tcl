@@ -1,0 +1,84 @@
+# Misses of a routed comal_odc database (STAGE) in one mode (MODE) at one
+# corner (CORNER is slow, typ or fast), written as a list for the ECO stage
+
+source flow/scripts/common.tcl
+source flow/scripts/corners.tcl
+
+set stage $::env(STAGE)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+load_corners $build/$stage.odb $corner
+set ::clock_tree_built 1
+read_sdc flow/sdc/comal_odc_$mode.sdc
+# The typical corner reads the nominal extraction.
+if {$corner eq "typ"} {
+    read_spef $build/$stage.spef
+} else {
+    read_spef $build/${stage}_$corner.spef
+}
+set block [ord::get_db_block]
+set misses [open $reports/${stage}_misses_${mode}_$corner.txt w]
+
+# Hold
+# An endpoint within 20 ps of a hold miss is listed with its slack. An output
+# port is listed by its pad's input pin, where a delay would go.
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.02] {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isPad]} {
+                set name [[$iterm getInst] getName]/c2p
+            }
+        }
+    }
+    puts $misses [format "hold %s %.4f" $name [get_property $end slack]]
+}
+
+# Setup
+# No setup miss is mended here. They are listed for the record.
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    puts $misses [format "setup %s %.4f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+}
+
+# Load
+# A driver of a cell or macro over its capacitance limit. Pads are left out,
+# because their limits lie below any board load and sign-off sets their own.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set text [sta::redirect_string_end]
+foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit load slack]} {
+        if {![string match u_pad_* $name]} {
+            puts $misses [format "load %s %.4f" $name $slack]
+        }
+    } elseif {$line ne "" && $line ne "max capacitance" && ![regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line]
+              && ![regexp {^-+$} $line]} {
+        error "unparsed line in the capacitance report: $line"
+    }
+}
+
+# Clock pin slew
+# The same pins and limit as at global route, read at the typical corner.
+if {$corner eq "typ"} {
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [regexp {^(clkbuf|clkload)} [$inst getName]] || [[$inst getMaster] isPad]} {
+                continue
+            }
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            if {$slew > 0.130} {
+                puts $misses [format "clock_slew %s %.4f" [$iterm getName] $slew]
+            }
+        }
+    }
+}
+close $misses
+puts "ECO list for $mode at $corner:"
+puts [read [open $reports/${stage}_misses_${mode}_$corner.txt]]
