@@ -6,6 +6,7 @@ SHELL := /bin/bash
 BUILD := build/comal_odc
 STAMPS := build/stamps
 THREADS := 4
+ROUTE_THREADS := 12
 NUM_WIDTHS ?= 3
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/comal_odc.toml
@@ -88,14 +89,14 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
 	MODE=bist $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_bist_hold.log
 	MODE=scan $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_scan_hold.log
 
-# Global route with repair in every mode, then detailed routing on eight
+# Global route with repair in every mode, then detailed routing on twelve
 # threads, which is most of the run time.
 route: $(BUILD)/6_2_droute.odb
 $(BUILD)/6_2_droute.odb: $(BUILD)/5_cts.odb $(STAMPS)/route
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/6_1_route.log
 	MODE=bist STAGE=grt $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/6_1_bist_hold.log
 	MODE=scan STAGE=grt $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/6_1_scan_hold.log
-	openroad -exit -no_init -threads 8 flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/6_2_detail_route.log
+	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl 2>&1 | tee $(BUILD)/6_2_detail_route.log
 
 # ECO on the routed database, in two rounds: the misses of each mode at each
 # corner, each read in a session of its own as sign-off reads them, then one
@@ -120,7 +121,7 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_droute.odb $(STAMPS)/eco
 			grep -q "^ECO list for $$mode at $$corner:" $(BUILD)/$${input}_misses_$${mode}_$$corner.log \
 				|| { echo "eco_find failed for $$mode at $$corner on $$input" >&2; exit 1; }; \
 		done; done; \
-		STAGE=$$input OUTPUT=6_2_eco_$$round openroad -exit -no_init -threads 8 flow/scripts/eco.tcl \
+		STAGE=$$input OUTPUT=6_2_eco_$$round openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl \
 			2>&1 | tee $(BUILD)/6_2_eco_$$round.log; \
 		input=6_2_eco_$$round; \
 	done
@@ -128,7 +129,7 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/6_2_droute.odb $(STAMPS)/eco
 
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/6_2_eco.odb $(STAMPS)/final
-	openroad -exit -no_init -threads 8 flow/scripts/final.tcl 2>&1 | tee $(BUILD)/6_3_final.log
+	openroad -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/6_3_final.log
 	$(OPENROAD) flow/scripts/sram_loads.tcl 2>&1 | tee $(BUILD)/6_3_sram_loads.log
 
 # The stream first, then the seal ring and the tiled metal fill

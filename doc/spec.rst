@@ -15,8 +15,11 @@ halves) and the chip's own configuration. A configured column offset tells the
 chip where its first column sits on the panel.
 
 The chip is one flat level, ``comal_odc``, in IHP SG13G2 with its pad ring. The
-target is 120 MHz at the slow corner (1.08 V, 125 C), about 31,000 cells and
-seven SRAMs. The RTL is frozen (see RTL freeze).
+target is 120 MHz at the slow corner (1.08 V, 125 C) and seven SRAMs. The
+planned size of about 31,000 cells is corrected to about 51,500 logic cells at
+``NUM_WIDTHS = 3``, because the arithmetic alone needs 22 multipliers of about
+1,000 cells each at three widths (see Settling model). The RTL is frozen (see
+RTL freeze).
 
 Operation in brief
 ------------------
@@ -546,8 +549,8 @@ Test
 
 Every flop but the synchronizers' first stages is a scan flop. The floorplan
 stage swaps each flop for the kit's scan flop of the same drive, and placement
-stitches them by location into eight chains, balanced to within one flop (666
-or 667 flops each). Chain ``i`` starts at the ``pix_data[i]`` pad, runs through the
+stitches them by location into eight chains, balanced to within one flop (667
+or 668 flops each in run 8). Chain ``i`` starts at the ``pix_data[i]`` pad, runs through the
 flops of the pixel tree, then the core tree, then the output tree, and ends on
 the ``out_data`` register of bit ``i``, which drives the scan-out multiplexer of
 that pad. A negative-level lockup latch, gated by the launching flop's clock,
@@ -597,13 +600,33 @@ The SRAMs keep R0 or MX orientation, with their pins facing the logic that uses
 them. Data flows from the west and south-west inputs to the north, east and
 south-east outputs.
 
+Each SRAM has a 40 um halo on its pin edge, where the address, data and read
+buses escape, and a 20 um halo on its other three edges, which carry no
+signal pins. The side halo comes from the spare-set rule below. The middle of a
+two-port SRAM is 109.9 um from each long edge, and the centre of a set in the
+first row beyond the halo lies about 2 um further out. The spare placement aims
+10 um inside the 150 um reach on a 10 um grid of test points, and points between
+the grid points lie up to 7.1 um further away, so a side halo ``h`` must satisfy
+109.9 + h + 2 + 7.1 <= 140, which gives h <= 21 um. With 40 um on every edge,
+the middle of a two-port SRAM was 159 um from the nearest set (run 8). Two
+neighbours in a strip stand 120 um apart, so their side halos leave an 80 um
+lane of rows between them.
+
+Every SRAM output drives one capture register and nothing else. The placer
+leaves each capture register near the logic that it feeds, up to 300 um from
+its pin, because the stage after it is as tight as the read (the position
+record goes straight into the rate product). Moving the registers to their
+pins cost that stage about 0.3 ns at global route (runs 10 and 11). Instead,
+after global route each SRAM output whose estimated load is over 45 fF gets a
+buffer at its pin. The limit is 64 fF, and extraction has read up to 20% more
+than the global-route estimate on these nets.
+
 Spare sets are placed after global placement. A set is a flop, a NAND, a NOR,
 an inverter and a mux in one row, with a tie-low and a tie-high cell driving
 every input, and the flop held in reset. The sets lie on a grid of about 185 um,
 with sets along the keep-out's west and south edges and more beside the macros,
-so that no core point outside the keep-out is more than 150 um from a set's
-centre. Over the middle of a two-port SRAM this cannot be met with 40 um halos:
-the SRAM is 219.8 um tall, and the nearest row is 150.8 um from its mid-line.
+so that no core point outside the keep-out, over the macros included, is more
+than 150 um from a set's centre.
 Decap cells fill about a tenth of the free row area before detailed routing,
 and the rest of the rows get plain fill.
 

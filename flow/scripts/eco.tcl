@@ -106,9 +106,14 @@ foreach name $named(load) {
 }
 
 # Clock pin slew
+# The buffer goes beside the net's driver, where the edge is still fast, and
+# drives the long wire to the slow pin alone.
 foreach name $named(clock_slew) {
     incr edits
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -location [pin_location $name] \
+    set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_clock_$edits -net_name eco_clock_net_$edits
     [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
     puts [format "clock pin %s: %.0f ps at the typical corner, buffered" $name [expr {$worst(clock_slew,$name) * 1000}]]

@@ -37,54 +37,6 @@ puts [format "Cells take %.1f%% of the row area; placement density %.2f" [expr {
 # Global placement
 global_placement -density $density -timing_driven -routability_driven
 
-# Read capture near the pins
-# Each SRAM output feeds one register and nothing else, and the read leaves
-# under 1 ns at the slow corner. The placer pulls that register toward its
-# fanout, up to 300 um from the pin, and the pin then drives more than its
-# 64 fF. A register further than 60 um from its pin in x, or more than 60 um
-# beyond the pin-edge halo, is brought back to that bound, which keeps the pin
-# under about 40 fF. The bound leaves the register as near its fanout as it
-# can be, because the stage after it (the position record into the rate
-# product) is as tight as the read.
-set capture_reach [expr {round(60 * $dbu)}]
-set capture_count 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} {
-        continue
-    }
-    lassign [macro_halo_box $macro] halo_low_x halo_low_y halo_high_x halo_high_y
-    set macro_box [$macro getBBox]
-    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} {
-            continue
-        }
-        set pin_box [$iterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        foreach load [$net getITerms] {
-            set register [$load getInst]
-            if {$register eq $macro || ![string match sg13g2_*df* [[$register getMaster] getName]]} {
-                continue
-            }
-            set width [[$register getMaster] getWidth]
-            set height [[$register getMaster] getHeight]
-            lassign [$register getLocation] x y
-            set x [expr {min(max($x, $pin_x - $capture_reach - $width / 2), $pin_x + $capture_reach - $width / 2)}]
-            if {[$pin_box yMin] > $macro_middle} {
-                set y [expr {min(max($y, $halo_high_y + $dbu), $halo_high_y + $capture_reach)}]
-            } else {
-                set y [expr {max(min($y, $halo_low_y - $dbu - $height), $halo_low_y - $capture_reach - $height)}]
-            }
-            if {[list $x $y] ne [$register getLocation]} {
-                $register setLocation $x $y
-                incr capture_count
-            }
-        }
-    }
-}
-puts "Moved $capture_count SRAM read registers toward their pins"
-
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/spares.tcl
 

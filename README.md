@@ -32,7 +32,7 @@ the row names another run. Records are in `runs/`.
 | Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 8 |
 | Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | bench |
 | Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | bench |
-| Size | about 31,000 cells | 51,456 logic cells at `NUM_WIDTHS = 3` (105,131 synthesised cells with buffers and ties) | 8 |
+| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 51,456 logic cells at `NUM_WIDTHS = 3` (105,131 synthesised cells with buffers and ties) | 8 |
 | Starting core utilization | die set by the ring or by 53% | ring sets the die; 47% after placement | 8 |
 | Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 8 |
 | Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05%, VSS 0.71% at the workload's power, so about 1.3% and 0.9% at 1.25 times it; fed from the four pads of each rail | 8 |
@@ -66,16 +66,19 @@ empty home folder it took 16 min 23 s on a loaded machine (commit 26e5ed7).
 | `make check-floorplan` | `flow/scripts/check_floorplan.py`: utilization, keep-out, pins, macros, layers, scan chains |
 | `make scan-check` | shift simulation through all eight chains of the placed netlist |
 | `make cts` | clock trees, setup and hold repair, output delay chains, hold repair in bist and scan modes |
-| `make route` | global route with repair, antennas, decap, detailed route, antenna rounds, fill cells, extraction |
+| `make route` | global route with repair in every mode and clock-pin slew repair, antennas, decap, detailed route |
+| `make eco` | extraction of the routed database, the misses of each mode at each corner (`flow/scripts/eco_find.tcl`), and their repair with the touched nets routed again (`flow/scripts/eco.tcl`) |
+| `make final` | antenna rounds, fill cells, the final database and netlist, extraction at each corner |
 | `make gds` | GDS, seal ring and metal fill |
-| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode |
+| `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, SDC per mode, scan chains, pinout and spare map, each read back by the tool that consumes it |
 | `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit |
 | `make signoff` | every stage from a clean build, the hand-off views, `signoff run`, and the checks of our own on the final layout |
 
 Each stage reruns when the content of its inputs changes (`tools/stamp.sh`).
-`build/` may be a link to a scratch disk. The routing stages take about
-an hour on eight threads, and a whole sign-off run about 90 minutes, most of it
-in the DRC deck.
+`build/` may be a link to a scratch disk. Detailed routing, the ECO stage and
+the final stage run on twelve threads (`ROUTE_THREADS`), the others on four.
+The routing and ECO stages take about two hours, and a whole sign-off run about
+90 minutes, most of it in the DRC deck.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in
