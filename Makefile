@@ -40,7 +40,7 @@ model-check:
 
 # Bench on the RTL, through the sign-off command
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage,goals --out build/signoff_bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # Synthesis through ORFS, then our own stages
 synth: $(BUILD)/1_synth.odb

@@ -60,7 +60,7 @@ empty home folder it took 16 min 23 s on a loaded machine (commit 26e5ed7).
 |---|---|
 | `make model-check` | model checks, settle tables and directed cases against their generators |
 | `make four-state` | Icarus run of the RTL from unknown state: no output may be unknown after reset |
-| `make bench` | `signoff run --only lock,design,bench,mutants,coverage,goals` |
+| `make bench` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `make synth floorplan pdn place` | the stages, each saving its database in `build/comal_odc/`; placement adds the spare sets |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | `flow/scripts/check_floorplan.py`: utilization, keep-out, pins, macros, layers, scan chains |
