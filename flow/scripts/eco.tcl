@@ -24,7 +24,7 @@ foreach mode {func scan bist} {
             if {$line eq ""} {
                 continue
             }
-            if {![regexp {^(hold|setup|load|clock_slew) (\S+) (-?[0-9.]+)$} $line -> kind name value]} {
+            if {![regexp {^(hold|setup|load|slew|clock_slew) (\S+) (-?[0-9.]+)$} $line -> kind name value]} {
                 error "unparsed line in the $mode $corner list: $line"
             }
             if {![info exists worst($kind,$name)] || $value < $worst($kind,$name)} {
@@ -35,7 +35,7 @@ foreach mode {func scan bist} {
         close $list_file
     }
 }
-foreach kind {hold setup load clock_slew} {
+foreach kind {hold setup load slew clock_slew} {
     set named($kind) [expr {[info exists named($kind)] ? [lsort -unique $named($kind)] : {}}]
     puts "ECO list: [llength $named($kind)] $kind"
 }
@@ -49,7 +49,29 @@ proc pin_location {name} {
     return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-if {[llength $named(hold)] + [llength $named(load)] + [llength $named(clock_slew)] == 0} {
+# Port registers
+# Sign-off holds the clock arrival at the registers of each port bus within
+# 0.5 ns of each other. A slew buffer of the global-route stage ahead of such a
+# register makes it the latest, so it is taken out again. That stage buffers
+# from 140 ps at the slow corner, well inside sign-off's 150 ps at the typical
+# one, and a register still over 130 ps at the typical corner without it is
+# listed and buffered again in the next round.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkslew_* [$inst getName]]} {
+        continue
+    }
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^u_(output_if|pixel_input)\.} [[$iterm getInst] getName]]} {
+            lappend port_buffers $inst
+            break
+        }
+    }
+}
+
+if {[llength $named(hold)] + [llength $named(load)] + [llength $named(slew)] + [llength $named(clock_slew)]
+    + [llength $port_buffers] == 0} {
     puts "ECO: the lists name nothing to mend"
     write_db $build/$output.odb
     exit
@@ -95,14 +117,35 @@ foreach name $named(hold) {
     puts [format "hold %s: %.3f ns, %s" $name $worst(hold,$name) $chosen]
 }
 
-# Load
-# A driver over its capacitance limit gets a buffer beside it for its loads.
-foreach name $named(load) {
+# Port register clock buffers out
+set touched {}
+foreach inst $port_buffers {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    puts "port register clock buffer [$inst getName] taken out"
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    lappend touched $input_net
+}
+
+# Load and slew
+# A driver over its capacitance limit, or driving a pin over its transition
+# limit, gets a buffer beside it for its loads.
+foreach name [lsort -unique [concat $named(load) $named(slew)]] {
     incr edits
     set net [get_nets -of_objects [get_pins $name]]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $name] \
         -buffer_name eco_load_$edits -net_name eco_load_net_$edits
-    puts [format "load %s: %.4f pF over, buffered" $name [expr {-$worst(load,$name)}]]
+    puts "load or slew $name: buffered"
 }
 
 # Clock pin slew
@@ -138,7 +181,6 @@ foreach inst $locked {
 }
 
 # Routing of the touched nets
-set touched {}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

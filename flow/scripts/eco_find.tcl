@@ -41,21 +41,29 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
     puts $misses [format "setup %s %.4f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
 }
 
-# Load
-# A driver of a cell or macro over its capacitance limit. Pads are left out,
-# because their limits lie below any board load and sign-off sets their own.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators -digits 4
-set text [sta::redirect_string_end]
-foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit load slack]} {
-        if {![string match u_pad_* $name]} {
-            puts $misses [format "load %s %.4f" $name $slack]
+# Load and slew
+# A pin over its capacitance or transition limit, listed by the driver of its
+# net. Pads are left out, because their limits lie below any board load and
+# sign-off sets their own.
+foreach {kind check heading} {load max_capacitance Cap slew max_slew Slew} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators -digits 4
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit value slack]} {
+            if {[string match u_pad_* $name] || [string match IO_BOND_* $name]} {
+                continue
+            }
+            set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                set name [$driver getName]
+            }
+            puts $misses [format "%s %s %.4f" $kind $name $slack]
+        } elseif {$line ne "" && $line ne [string map {_ " "} $check]
+                  && ![regexp "^Pin\\s+Limit\\s+$heading\\s+Slack\$" $line] && ![regexp {^-+$} $line]} {
+            error "unparsed line in the $check report: $line"
         }
-    } elseif {$line ne "" && $line ne "max capacitance" && ![regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line]
-              && ![regexp {^-+$} $line]} {
-        error "unparsed line in the capacitance report: $line"
     }
 }
 
