@@ -70,8 +70,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {[llength $named(hold)] + [llength $named(load)] + [llength $named(slew)] + [llength $named(clock_slew)]
-    + [llength $port_buffers] == 0} {
+if {[llength $named(hold)] + [llength $named(setup)] + [llength $named(load)] + [llength $named(slew)]
+    + [llength $named(clock_slew)] + [llength $port_buffers] == 0} {
     puts "ECO: the lists name nothing to mend"
     write_db $build/$output.odb
     exit
@@ -162,13 +162,36 @@ foreach name $named(clock_slew) {
     puts [format "clock pin %s: %.0f ps at the typical corner, buffered" $name [expr {$worst(clock_slew,$name) * 1000}]]
 }
 
+# Setup
+# Listed setup misses go to the repairer, with the slow corner's extraction
+# loaded. It only sizes cells, so that no new chain or clone appears, and each
+# resized cell's nets are routed again. The delay chains ahead of the output
+# pads are held, as their hold at the fast corner rests on them.
+set resized {}
+if {[llength $named(setup)] > 0} {
+    foreach inst [$block getInsts] {
+        set master_before([$inst getName]) [[$inst getMaster] getName]
+    }
+    set output_paths [hold_output_paths]
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_pin_swap \
+        -skip_gate_cloning -skip_buffer_removal -verbose
+    release_output_paths $output_paths
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists master_before($name)] && $master_before($name) ne [[$inst getMaster] getName]} {
+            lappend resized $name
+        }
+    }
+    puts "setup: [llength $resized] cells resized"
+}
+
 # Placement of the new cells
-# Every other cell but decap is locked, so only the new cells and the decap
-# around them move.
+# Every other cell but decap is locked, so only the new and resized cells and
+# the decap around them move.
 set new_cells {}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]]} {
+    if {[string match eco_* [$inst getName]] || [$inst getName] in $resized} {
         lappend new_cells $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED" && ![string match DECAP_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
