@@ -6,7 +6,7 @@ SHELL := /bin/bash
 BUILD := build/comal_odc
 STAMPS := build/stamps
 THREADS := 4
-ROUTE_THREADS := 12
+ROUTE_THREADS := 8
 NUM_WIDTHS ?= 3
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/comal_odc.toml
@@ -89,7 +89,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
 	MODE=bist $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_bist_hold.log
 	MODE=scan $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_scan_hold.log
 
-# Global route with repair in every mode, then detailed routing on twelve
+# Global route with repair in every mode, then detailed routing on eight
 # threads, which is most of the run time.
 route: $(BUILD)/6_2_droute.odb
 $(BUILD)/6_2_droute.odb: $(BUILD)/5_cts.odb $(STAMPS)/route

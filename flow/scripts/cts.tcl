@@ -7,7 +7,6 @@ load_corners $build/4_place.odb
 read_stage_sdc
 set_routing
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
 # Forwarded clock pad
@@ -48,7 +47,7 @@ proc tree_leaves {root} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(clkbuf|clkpad)_} [$inst getName]] || [string match *u_out_clock_mux.u_mux [$inst getName]]} {
+            if {[string match clkbuf_* [$inst getName]] || [string match *u_out_clock_mux.u_mux [$inst getName]]} {
                 lappend queue [[$inst findITerm X] getNet]
             } else {
                 set is_leaf 1
@@ -74,6 +73,7 @@ foreach leaf [tree_leaves [[[$block findInst u_pad_out_clk] findITerm p2c] getNe
         set nearest_distance $distance
     }
 }
+set dbu [$block getDbUnitsPerMicron]
 puts [format "out_clk_fwd leaf beside %s, %.0f um from the pad" [$nearest getName] \
     [expr {double($nearest_distance) / $dbu}]]
 set fwd_buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_out_clk_fwd]
@@ -84,35 +84,6 @@ $fwd_net setSigType CLOCK
 $fwd_input connect $fwd_net
 $fwd_buffer setLocation $pad_x [expr {round(($core_high - 10) * $dbu)}]
 $fwd_buffer setPlacementStatus PLACED
-
-# Clock pads
-# Each tree's root sits near the middle of its sinks, about a millimetre from
-# its pad, and the pad's own output would drive that wire with an edge of
-# 0.7 to 0.9 ns at the slow corner. A strong buffer at the inner edge of each
-# clock pad drives it instead. It goes in after the trees, because the tree
-# builder skips a net that a buffer of its list already drives.
-foreach pad {u_pad_core_clk u_pad_pix_clk u_pad_out_clk} {
-    set pad_inst [$block findInst $pad]
-    set pad_net [[$pad_inst findITerm p2c] getNet]
-    set loads {}
-    foreach iterm [$pad_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkpad_$pad]
-    set buffered_net [odb::dbNet_create $block ${pad}_buffered]
-    $buffered_net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $buffered_net
-    }
-    [$buffer findITerm A] connect $pad_net
-    [$buffer findITerm X] connect $buffered_net
-    set pad_box [$pad_inst getBBox]
-    $buffer setLocation [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] [expr {round(($core_low + 5) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-}
 global_connect
 
 # Legalization
@@ -132,10 +103,8 @@ report_clock_latency > $reports/5_cts_latency.rpt
 # Timing repair
 # Setup first, with margin for the loss seen at global route. Hold then buffers
 # at the fast corner without giving the setup gain back. With both corners in
-# one session the forwarded clock's latency mixes them, so the output ports
-# are left out here and the output bus is repaired alone at the fast corner in
-# the next step.
-set_false_path -to [get_ports {out_data[*] out_valid}]
+# one session the forwarded clock's latency mixes them, so the output bus is
+# repaired alone at the fast corner in the next step.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -verbose

@@ -37,6 +37,46 @@ puts [format "Cells take %.1f%% of the row area; placement density %.2f" [expr {
 # Global placement
 global_placement -density $density -timing_driven -routability_driven
 
+# Read capture at the pins
+# Each SRAM output feeds one register and nothing else, and the read leaves
+# under 1 ns at the slow corner. The placer pulls that register toward its
+# fanout, up to 300 um from the pin, and the pin then drives more than its
+# 64 fF. Every such register goes in line with its pin, just outside the
+# pin-edge halo, and legalization spreads them along the edge.
+set capture_count 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    lassign [macro_halo_box $macro] halo_low_x halo_low_y halo_high_x halo_high_y
+    set macro_box [$macro getBBox]
+    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {$register eq $macro || ![string match sg13g2_*df* [[$register getMaster] getName]]} {
+                continue
+            }
+            set height [[$register getMaster] getHeight]
+            if {[$pin_box yMin] > $macro_middle} {
+                set y [expr {$halo_high_y + $dbu}]
+            } else {
+                set y [expr {$halo_low_y - $dbu - $height}]
+            }
+            $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+            incr capture_count
+        }
+    }
+}
+puts "Moved $capture_count SRAM read registers to their pins"
+
+
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/spares.tcl
 

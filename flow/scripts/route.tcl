@@ -23,12 +23,6 @@ report_corners 6_1_grt_unrepaired
 # register to its pad is held as it is.
 set output_paths [hold_output_paths]
 
-# For the same reason the output ports read setup and hold misses of several
-# nanoseconds here that one corner at a time does not have, and repair would
-# spend its passes on them. They are left out of this session's timing, and
-# the ECO stage reads them one corner at a time.
-set_false_path -to [get_ports {out_data[*] out_valid}]
-
 # Repair with global-route parasitics
 # Wires found by the router are longer than placement estimated, so slew and
 # setup are repaired again here, then hold at the fast corner. The slew margin
@@ -36,50 +30,11 @@ set_false_path -to [get_ports {out_data[*] out_valid}]
 # at the slow one, and the typical corner is not loaded here.
 repair_design -slew_margin 20 -cap_margin 10
 
-# SRAM outputs
-# Each read data register sits near the logic that it feeds, up to 300 um
-# from its SRAM pin, because the stage after it (the position record into the
-# rate product) is as tight as the read. Extraction has read up to 20% more
-# load on these nets than the global-route estimate, so an output estimated
-# over 45 fF, against its 64 fF limit, gets a buffer at the pin.
-proc net_load {net} {
-    sta::redirect_string_begin
-    report_net -digits 5 [get_full_name $net]
-    set text [sta::redirect_string_end]
-    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
-        error "no total capacitance for [get_full_name $net]"
-    }
-    return $load
-}
-set sram_buffer_count 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$macro getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [get_nets -of_objects [get_pins [$iterm getName]]]
-        set load [net_load $net]
-        if {$load <= 0.045} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name sram_out_[incr sram_buffer_count] \
-            -net_name sram_out_net_$sram_buffer_count \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        puts [format "%s: %.1f fF estimated, buffered" [$iterm getName] [expr {$load * 1000}]]
-    }
-}
-puts "SRAM outputs buffered: $sram_buffer_count"
-
 # Clock pin slew
 # The tree builder hangs a few registers straight on a trunk net, and at the
 # end of a long trunk wire their clock edge is slow. Each such clock pin of a
 # register, latch, clock gate or macro that is over 140 ps at the slow corner
-# gets a buffer of its own beside the trunk's driver, so that the buffer sees
-# the driver's edge and drives the long wire to that one pin alone. Sign-off's limit is 150 ps at the
+# gets a buffer of its own beside it. Sign-off's limit is 150 ps at the
 # typical corner, about 185 ps at the slow one. Nets from the clock pads are
 # left alone, because the pad drives them and only the first buffer loads them.
 set clock_slew_limit 0.140
@@ -99,7 +54,7 @@ foreach net [$block getNets] {
         if {$slew <= $clock_slew_limit} {
             continue
         }
-        lassign [$driver getAvgXY] found x y
+        lassign [$iterm getAvgXY] found x y
         set name clkslew_[incr clock_slew_count]
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name $name -net_name ${name}_net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -122,14 +77,6 @@ global_route -start_incremental
 remove_buffer_chains
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_chains.rpt
-estimate_parasitics -global_routing
-
-# Removing the chains and routing again gives back some of the gain, which a
-# second pass recovers by sizing alone, so that it strings no new chains.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_sizing.rpt
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10 -verbose
 global_route -start_incremental

@@ -32,12 +32,8 @@ report_corners ${database}_${mode}_unrepaired
 # paths that cross between clocks in functional mode, such as a Gray pointer
 # into its synchronizer, get a hold check against a tree of different latency.
 # The bist session repairs with the functional cycle for setup. The scan
-# session comes second and only finds the shift paths that are left. The
-# output ports are left out, because with both corners loaded the forwarded
-# clock's latency mixes them; output_hold.tcl and the ECO stage time them one
-# corner at a time.
+# session comes second and only finds the shift paths that are left.
 set output_paths [hold_output_paths]
-set_false_path -to [get_ports {out_data[*] out_valid}]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
 release_output_paths $output_paths
 

@@ -76,7 +76,7 @@ empty home folder it took 16 min 23 s on a loaded machine (commit 26e5ed7).
 
 Each stage reruns when the content of its inputs changes (`tools/stamp.sh`).
 `build/` may be a link to a scratch disk. Detailed routing, the ECO stage and
-the final stage run on twelve threads (`ROUTE_THREADS`), the others on four.
+the final stage run on eight threads (`ROUTE_THREADS`), the others on four.
 The routing and ECO stages take about two hours, and a whole sign-off run about
 90 minutes, most of it in the DRC deck.
 
