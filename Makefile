@@ -179,9 +179,9 @@ check-floorplan: $(BUILD)/4_place.odb
 scan-check: $(BUILD)/4_place.odb
 	COMAL_BUILD=$(BUILD) python3 tools/scan_shift.py
 
-# Memory BIST on the routed netlist, clean and with a stuck-at bit in gamma 0
+# Memory BIST on the routed netlist, clean and with a stuck-at bit in each SRAM
 bist-netlist: $(BUILD)/6_final.odb
-	tests/bist_netlist/run.sh $(BUILD)/6_final.v build/bist_netlist
+	tests/bist_netlist/run.sh $(BUILD)/6_final.v build/bist_netlist all
 
 # What CI runs on every landing
 ci: model-check four-state bench size place early check-floorplan scan-check
@@ -201,7 +201,7 @@ signoff: gds handoff
 	openroad -exit -no_init -python tools/check_spares.py $(FINAL).odb || failed="$$failed spares"; \
 	openroad -exit -no_init -python tools/check_decap.py $(FINAL).odb || failed="$$failed decap"; \
 	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \
-	tests/bist_netlist/run.sh $(FINAL).v build/bist_netlist || failed="$$failed bist"; \
+	tests/bist_netlist/run.sh $(FINAL).v build/bist_netlist all || failed="$$failed bist"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"
 

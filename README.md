@@ -71,7 +71,7 @@ empty home folder it took 16 min 23 s on a loaded machine (commit 26e5ed7).
 | `make final` | antenna rounds, fill cells, the final database and netlist, extraction at each corner |
 | `make gds` | GDS, seal ring and metal fill |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, SDC per mode, scan chains, pinout and spare map, each read back by the tool that consumes it |
-| `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit |
+| `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit in each of the seven SRAMs |
 | `make signoff` | every stage from a clean build, the hand-off views, `signoff run`, and the checks of our own on the final layout |
 
 Each stage reruns when the content of its inputs changes (`tools/stamp.sh`).
