@@ -77,6 +77,25 @@ so each crossing path is bounded by 8.333 ns, the shorter of its two periods.
 This keeps the bits of a Gray pointer within one change of each other at the
 reader.
 
+Each clock pad drives one tree. The pixel and output trees start at clock
+multiplexers, which switch them to ``core_clk`` in ``scan`` and ``bist`` mode.
+The core tree has a subtree behind each clock gate (each lane, the coefficient
+unit, the configuration registers and the memory BIST). The tree builder puts
+at most 8 sinks in a leaf cluster of at most 60 um, because the library limits
+every cell to a fanout of 8, and it rebuffers trunks every 100 um with
+``sg13g2_buf_16`` at the root. The ``out_clk_fwd`` pad hangs on a leaf buffer
+of its own beside the output registers' leaves, so the forwarded clock keeps
+their latency.
+
+Sign-off limits the slew at every clock pin to 150 ps at the typical corner.
+Run 8 read 164 ps at the typical corner and 203 ps at the slow one on the same
+pin, a ratio of 1.24, so the limit is about 185 ps at the slow corner. After
+global route every register, latch, clock-gate and macro clock pin over 140 ps
+at the slow corner gets a buffer of its own, and the ECO stage buffers any that
+is still over 130 ps at the typical corner. Such a buffer ahead of a port
+register would break the 0.5 ns port skew, so the ECO stage takes those out
+again.
+
 Modes
 -----
 
@@ -612,14 +631,15 @@ the middle of a two-port SRAM was 159 um from the nearest set (run 8). Two
 neighbours in a strip stand 120 um apart, so their side halos leave an 80 um
 lane of rows between them.
 
-Every SRAM output drives one capture register and nothing else. The placer
-leaves each capture register near the logic that it feeds, up to 300 um from
-its pin, because the stage after it is as tight as the read (the position
-record goes straight into the rate product). Moving the registers to their
-pins cost that stage about 0.3 ns at global route (runs 10 and 11). Instead,
-after global route each SRAM output whose estimated load is over 45 fF gets a
-buffer at its pin. The limit is 64 fF, and extraction has read up to 20% more
-than the global-route estimate on these nets.
+Every SRAM output drives one capture register and nothing else, and the read
+leaves under 1 ns at the slow corner. The placer pulls these registers toward
+their fanout, and in run 9 it left them up to 300 um from their pins, where one
+output drove 69 fF against its 64 fF limit. After global placement each capture
+register is moved in line with its pin, just outside the pin-edge halo. The
+worst SRAM output then drives 17 fF (run 10). The stage after the capture (the
+position record into the rate product) reads worse at global route this way,
+but after detailed routing and the ECO stage it met setup at every corner
+(runs 10 to 12 compare the choices).
 
 Spare sets are placed after global placement. A set is a flop, a NAND, a NOR,
 an inverter and a mux in one row, with a tie-low and a tie-high cell driving
