@@ -105,13 +105,73 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - 0 (router)
      - not read
 
+   * - 10, frozen RTL, 20 um side halos, read registers at the SRAM pins
+     - 9cadda0 (placement), synthesis of run 9
+     - routed, ECO trial
+     - -0.579 at global route (slow corner alone)
+     - not read
+     - no hold miss after routing in any mode (ECO lists)
+     - none
+     - 0 (router)
+     - not read
+
+   * - 11, read registers within 60 um of the pins, clock pad buffers
+     - 9cadda0 with the bound of r11 record
+     - global route
+     - -0.612 at global route (slow corner alone)
+     - not read
+     - not read
+     - none
+     - not run
+     - not read
+
+   * - 12, read registers where placed, SRAM pin buffers, output ports out of the two-corner repair, sizing pass
+     - 28391f9 (12b: route stage again on run 12's tree)
+     - global route
+     - -0.473 at global route (slow corner alone; -0.564 two-corner)
+     - -14.8 (two-corner)
+     - +0.034 (two-corner, fast)
+     - none
+     - not run
+     - not read
+
+   * - 13, run 12 with the placement density at 0.62
+     - 28391f9, density in a scratch copy
+     - global route
+     - -0.399 at global route (slow corner alone; -0.059 two-corner)
+     - -0.24 (two-corner)
+     - not read
+     - none
+     - not run
+     - not read
+
+   * - 14, make signoff from a clean checkout
+     - 28391f9, moved to 0655ece before its ECO stage
+     - hand-off views; stopped before its sign-off step
+     - -0.600 after the ECO stage (ECO lists, slow corner)
+     - not read
+     - within 20 ps at one endpoint (ECO lists)
+     - none
+     - 0 (router)
+     - not read
+
+   * - 15, release: run 10's routed database through the ECO stage, GDS and sign-off
+     - 26cefac (placement to routing as run 10), ECO and later stages of a4d54c2
+     - sign-off
+     - +0.114 (func, sign-off, slow corner); +0.123 bist, +0.941 scan
+     - 0
+     - +0.042 (every mode, fast corner)
+     - none
+     - 0 (DRC deck, seal ring and fill)
+     - 0.963 (sign-off), 49.9% utilization
+
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
-``layout_place.png``, and the final GDS of run 8 is ``layout_final.png``
+``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``
 (``flow/scripts/layout_png.py`` at 640 pixels).
 
-``signoff.csv`` holds the main figures of run 8. ``signoff run`` wrote it in
-two ``--record`` runs on run 8's database, ``--only
+``signoff.csv`` holds the main figures of run 15. ``signoff run`` wrote it in
+two ``--record`` runs on run 15's database, ``--only
 size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage`` and
 ``--only sdc,constrained,exceptions``; a later run's ``record`` check compares
 against it.

@@ -56,4 +56,5 @@ every corner. The shift is the first change for the next revision, where it
 widens the smaller of the two margins from 39 ps to about 0.8 ns.
 
 The figures were read with a probe script on run 9's database that is not
-committed. The same figures for the release run are in its record.
+committed. They were not read again on the release database (run 15), whose
+output setup and hold pass at every corner in sign-off.

@@ -6,46 +6,83 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. The design is not signed off. The first whole
-sign-off run (run 8) ended SIGNOFF FAIL, because it read the pending list of
-the previous pass, whose rows no longer had anything under them. Its real
-misses are three small timing and load items and one spare-coverage figure,
-listed under Status.
+seven SRAMs, clocked at 120 MHz. Release 1.0 is signed off on its database, run 15: the sign-off command gives
+SIGNOFF PASS there with `--release`, and every check of our own
+passes. That database was not built by one `make signoff` from a clean
+checkout (see Release 1.0).
 
 ![Final layout](runs/layout_final.png)
 
-The picture is the final GDS of run 8: seal ring, pad ring, the three SRAM
-strips, the core with metal fill, and the monitor keep-out as the empty square
-at the north-east.
+The picture is the final GDS of run 15, the release database: seal ring, pad
+ring, the three SRAM strips, the core with metal fill, and the monitor keep-out
+as the empty square at the north-east.
 
 ## Targets
 
-Figures come from the whole sign-off run of run 8 (`signoff run` on the routed
-database built from the RTL of 5d03ee4 with the flow scripts of b87543a), unless
-the row names another run. Records are in `runs/`.
+Figures come from the whole sign-off run on run 15 (`signoff run` on the
+database that the release flow of a4d54c2 built from the frozen RTL: run 10's
+placement, trees and routing, then the ECO stage, the final stage and the GDS),
+unless the row names another run. Records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | func +0.138 ns, scan +3.157 ns, bist +0.374 ns | 8 |
-| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | func +0.041 ns at the fast corner (+0.217 ns at the slow); scan and bist -0.008 ns at the fast corner (3 endpoints) | 8 |
-| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | 8 |
-| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 8 |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | func +0.114 ns, scan +0.941 ns, bist +0.123 ns (typical and fast corners: func +2.018 and +3.059) | 15 |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: func +0.042 ns, scan +0.042 ns, bist +0.042 ns; slow corner: func +0.184, scan +0.115, bist +0.184 | 15 |
+| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | 15 |
+| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 15 |
 | Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | bench |
 | Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | bench |
-| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 51,456 logic cells at `NUM_WIDTHS = 3` (105,131 synthesised cells with buffers and ties) | 8 |
-| Starting core utilization | die set by the ring or by 53% | ring sets the die; 47% after placement | 8 |
-| Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 8 |
-| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05%, VSS 0.71% at the workload's power, so about 1.3% and 0.9% at 1.25 times it; fed from the four pads of each rail | 8 |
-| Power on the workload | reported | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.2 mW in the clock trees | 8 |
-| Antenna | clean | 0 nets | 8 |
-| Density after fill | within the rules | every layer within its rules, no 800 um window flagged (Activ 37.2%, GatPoly 20.9%, Metal1 to TopMetal2 39% to 51%) | 8 |
-| Decap | at least 5% of free row area | 10.3% (`tools/check_decap.py`) | 8 |
-| Spare sets within 150 um | every core point outside the keep-out | 152 sets; 131 um worst off the macros, 159.0 um over the middle of the two-port SRAMs (miss) | 8 |
-| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | 8 |
-| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (0; 1,109 markers where the kit's bond pads meet their I/O cells are inside black boxes and not counted); LVS clean, every pin and port on its net | 8 |
-| Memory BIST on the final netlist | passes, and fails on a faulty SRAM | PASS: clean run in 20,486 core cycles; a stuck-at bit in gamma 0 sets only its fail bit | 8 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 8 |
-| Die and core | square, 96 pads | die 2580 x 2580 um (6.656 mm2), core 1849 x 1845 um (3.412 mm2) | 8 |
+| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 52,781 logic cells at `NUM_WIDTHS = 3` (107,797 synthesised cells with buffers and ties) | 15 |
+| Starting core utilization | die set by the ring or by 53% | ring sets the die; 47% after placement | 10 |
+| Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 | 15 |
+| Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 15 |
+| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05% (12.5 mV), VSS 0.71% (8.5 mV) at the workload's power, so 1.31% and 0.88% at 1.25 times it (`tools/ir_map.py`, linear in current); fed from the four pads of each rail | 15 |
+| Power on the workload | reported | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.3 mW in the clock trees | 15 |
+| Antenna | clean | 0 nets | 15 |
+| Density after fill | within the rules | every layer within its rules after fill (Activ 36.6%, GatPoly 20.1%, Metal1 to TopMetal2 38.8% to 50.8%, from `flow/scripts/gds_finish.py`) | 15 |
+| Decap | at least 5% of free row area | 10.36% (`tools/check_decap.py`) | 15 |
+| Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | 15 |
+| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | 15 |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items, every pin and port on its net | 15 |
+| Clock-pin slew | at most 150 ps at the typical corner | 92.8 ps worst (`out_data_q[43]/CLK`), 0 of 5378 pins over, every mode; bist port skew 0.429 ns against 0.5 | 15 |
+| SRAM output load | within each macro's 64 fF | worst 16.91 fF (`u_state_1` `A_DOUT[21]`), mean 10.66 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | 15 |
+| Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS: clean run in 20,486 core cycles; a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit (no routed delays, see `runs/bist_netlist.rst`) | 15 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 15 |
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its database is run 15:
+run 10's routed database, built from the frozen RTL by the placement, clock
+tree and route stages that the release flow keeps (26cefac), taken on through
+the ECO stage, the final stage, the GDS with seal ring and fill and the
+hand-off views by the Makefile's recipes of a4d54c2 in a build folder of its
+own, then judged by the sign-off command.
+
+| Run on run 15's database | Verdict |
+|---|---|
+| `signoff run signoff/comal_odc.toml -D build=build/release2` | not finished when this README was written: every check through LVS passed (slack 60 of 60, electrical 28 of 28, clocks 18 of 18, lvs 22 of 22), and its DRC with the kit's extra rules was still running |
+| `signoff run signoff/comal_odc.toml -D build=build/release2 --release` | SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| our own checks on the final layout (floorplan and keep-out, scan shift through 8 chains, four-state, spare coverage, decap, TopMetal2 spacing, BIST with a fault in each SRAM) | every one PASS |
+
+The `--release` run leaves out the kit's extra DRC rules, as it does for any
+design over 10,000 cells, and the plain run runs them. `runs/signoff.csv` was
+recorded from run 15 in two `--only ... --record` runs, and both sign-off runs'
+`record` checks compare against it.
+
+Run 15 was not produced by one `make signoff` from a clean checkout. Run 10,
+whose routed database it uses, was built in the working tree while the stage
+scripts were being written, and 26cefac restores exactly those placement, tree
+and route scripts. The clean build of the same session (run 14, `make signoff`
+in a fresh clone of 28391f9) built every stage through the hand-off views, but
+its route stage, since replaced, left the coefficient unit 0.60 ns short of
+setup, so it was stopped before its sign-off step. A clean `make signoff` of
+this commit has not been run, so whether it reproduces run 15's margins is not
+shown.
+
+Closed in this release: test-mode hold (-0.008 ns in run 8), the SRAM output
+load (66.83 fF in run 8), the clock-pin slew (164 ps in run 8) and the spare
+coverage over the two-port SRAMs (159.0 um in run 8). `signoff/pending` is
+empty. What is still weak is listed under Status.
 
 ## Building and testing
 
@@ -54,7 +91,7 @@ the reference model's checks, a four-state run of the RTL, the bench with
 coverage and mutants through the sign-off command, the cell count, synthesis
 and the flow through placement, the early sign-off run on the placed database,
 the floorplan check and the scan shift simulation. From a clean checkout with an
-empty home folder it took 16 min 23 s on a loaded machine (commit 26e5ed7).
+empty home folder it took 26 min 4 s on a loaded machine (commit 85938a1).
 
 | Target | What it does |
 |---|---|
@@ -103,40 +140,43 @@ SG13G2 kit in `$PDK_ROOT`.
 
 ## Status
 
-The RTL is frozen (see the specification). Every stage runs from the
-committed scripts to a GDS with seal ring and fill, and the whole sign-off
-command has run on that GDS (run 8). `signoff/pending` lists what it still
-misses, with figures:
-
-- hold -0.008 ns at the fast corner in scan and bist, on three Gray pointer
-  bits of the input FIFO into their synchronizer;
-- one position SRAM output (`A_DOUT[50]`) loaded with 66.83 fF against its
-  64 fF limit;
-- one clock pin at 164 ps of slew at the typical corner, against 150 ps;
-- spare coverage over the middle of the two-port SRAMs (159.0 um against
-  150 um), which the 40 um macro halos rule out;
-The first three are small enough for an ECO on the routed database, which is
-the next step; the spare coverage needs smaller halos on the SRAMs' non-pin
-edges.
+Every stage runs from the committed scripts to a GDS with seal ring and fill,
+an ECO stage on the routed database, and the hand-off views, each read back by
+the tool that consumes it. `signoff/pending` is empty. The records in `runs/`
+give the cause and fix of each miss of run 8 (`r15_release.rst`), the ECO
+stage's first trial (`r10_eco_trial.rst`), the read register and placement
+density trials (`r11_read_registers.rst`, `r13_placement_density.rst`), the
+clean build (`r14_clean_build.rst`), the output window decision
+(`r10_output_window.rst`), the IR drop (`ir_drop.rst`) and the final-netlist
+BIST (`bist_netlist.rst`).
 
 Known weaknesses:
 
-- Run 8 was built from the RTL before its last change (the record select after
-  the rate products, at RTL freeze). The two are equal in function: the
-  sign-off `rtl` check passed on the run 8 netlist against the frozen RTL, with
-  37 of 18,207 compare points (`rate_c4`) resting on 20,000 random cycles
-  rather than a proof. Run 9, from the frozen RTL, was routed but not signed
-  off.
-- The metal fill is not in the extracted parasitics, so its effect on timing
-  has not been measured.
+- Release 1.0 was not built by one clean `make signoff` (see Release 1.0).
+- The setup margin is thin: +0.114 ns in func and +0.123 ns in bist at the slow
+  corner, on the coefficient unit's exponent and rate product stages. A denser
+  placement (0.62) read 0.07 ns better at global route in run 13 but is not in
+  the release flow.
+- The output window is narrow at both ends, because the delay chains that meet
+  the 1.0 ns receiver hold are 2.3 times slower at the slow corner (run 9: 39 ps
+  of hold at the fast corner, 197 ps of setup at the slow one). A launch half a
+  cycle from the forwarded clock's capture edge would leave about 0.8 ns and
+  3.6 ns with no chain, and is the first change for the next RTL revision.
+- In bist mode the output bus is timed with a 2.0 ns receive setup of our own
+  choosing, because the tester reads the status as levels.
+- The clock pads drive unbuffered nets of about 1 mm to their roots, 0.41 to
+  0.70 ns of slew at the slow corner into the first cell. Sign-off's slew check
+  counts the trees' register and macro clock pins, which are within 92.8 ps at
+  the typical corner.
+- The metal fill is not in the extracted parasitics, so its coupling was not
+  measured. Only sign-off's 1.12 capacitance scaling at the slow corner covers
+  it.
 - Three mutants survive (`fill_c1`, `state_read_c1`, `fill_c11` never reset).
   Each is cleared again by the next clock edge in reset or overwritten by the
   state sweep, and no test at the pins shows them.
-- The logic is larger than planned (51,456 cells against about 31,000), because
-  the planned figure is too low for the 23 multipliers of the arithmetic.
+- The logic is larger than planned (52,781 cells against about 31,000), because
+  the planned figure is too low for the 22 multipliers of the arithmetic.
 - The SRAM fast-corner Liberty is characterised at -55 C, the only fast view in
   the kit, against the -40 C fast corner.
-- The final-netlist BIST runs without cell delays (0.1 ns on every flop output)
-  and with one stuck-at-1 bit per SRAM.
-- In bist mode the output bus is timed with a 2.0 ns receive setup of our own
-  choosing, because the tester reads the status as levels.
+- The final-netlist BIST runs without the routed delays (0.1 ns on every flop
+  output), so its at-speed timing rests on the bist-mode sign-off timing.
