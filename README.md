@@ -6,10 +6,10 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. Release 1.0 is signed off on its database, run 15: the sign-off command gives
-SIGNOFF PASS there with `--release`, and every check of our own
-passes. That database was not built by one `make signoff` from a clean
-checkout (see Release 1.0).
+seven SRAMs, clocked at 120 MHz. Release 1.0 is signed off on its database,
+run 15: the sign-off command gives SIGNOFF PASS there with `--release`, and
+every check of our own passes. That database was not built by one
+`make signoff` from a clean checkout (see Release 1.0).
 
 ![Final layout](runs/layout_final.png)
 
@@ -19,10 +19,11 @@ as the empty square at the north-east.
 
 ## Targets
 
-Figures come from the whole sign-off run on run 15 (`signoff run` on the
-database that the release flow of a4d54c2 built from the frozen RTL: run 10's
-placement, trees and routing, then the ECO stage, the final stage and the GDS),
-unless the row names another run. Records are in `runs/`.
+Figures come from the sign-off runs on run 15 (`signoff run --release` and the
+two `--record` runs, on the database that the release flow of a4d54c2 built
+from the frozen RTL: run 10's placement, trees and routing, then the ECO stage,
+the final stage and the GDS), unless the row names another run. Records are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -91,7 +92,7 @@ the reference model's checks, a four-state run of the RTL, the bench with
 coverage and mutants through the sign-off command, the cell count, synthesis
 and the flow through placement, the early sign-off run on the placed database,
 the floorplan check and the scan shift simulation. From a clean checkout with an
-empty home folder it took 26 min 4 s on a loaded machine (commit 85938a1).
+empty home folder it took 15 min 59 s on a loaded machine (commit 1820ad2).
 
 | Target | What it does |
 |---|---|
