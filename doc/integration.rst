@@ -317,7 +317,8 @@ cells and wires on the final database.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.0 is signed off on its database (run 15), and ``signoff/pending`` is
+Release 1.0 is signed off on its database (run 15): the sign-off command gives
+SIGNOFF PASS in its plain run and with ``--release``, and ``signoff/pending`` is
 empty. The items below are weaknesses that sign-off does not hold against the
 block, with what we measured.
 

@@ -14,17 +14,20 @@ written, and the clean build of the time (run 14) used the route stage of
 
 Sign-off on run 15, with ``--release``::
 
-   PASS  electrical   28 of 28 items passed, 267 s
+   PASS  electrical   28 of 28 items passed, 272 s
    PASS  slack        60 of 60 items passed, 287 s
    PASS  clocks       18 of 18 items passed, 447 s
    PASS  drc          3 of 3 items passed, 2448 s
    PASS  lvs          22 of 22 items passed, 2491 s
+   PASS  goals        3 of 3 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The plain run (without ``--release``) also runs the kit's extra DRC rules. Every
-check of it through LVS passed with the same figures, and its DRC was still
-running when this record was written.
+The plain run (without ``--release``) also runs the kit's extra DRC rules, and
+passed with the same figures::
+
+   PASS  drc          3 of 3 items passed, 5499 s
+   SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -7,8 +7,8 @@ charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
 seven SRAMs, clocked at 120 MHz. Release 1.0 is signed off on its database,
-run 15: the sign-off command gives SIGNOFF PASS there with `--release`, and
-every check of our own passes. That database was not built by one
+run 15: the sign-off command gives SIGNOFF PASS there, in its plain run and
+with `--release`, and every check of our own passes. That database was not built by one
 `make signoff` from a clean checkout (see Release 1.0).
 
 ![Final layout](runs/layout_final.png)
@@ -19,8 +19,8 @@ as the empty square at the north-east.
 
 ## Targets
 
-Figures come from the sign-off runs on run 15 (`signoff run --release` and the
-two `--record` runs, on the database that the release flow of a4d54c2 built
+Figures come from the sign-off runs on run 15 (`signoff run`, `signoff run
+--release` and the two `--record` runs, on the database that the release flow of a4d54c2 built
 from the frozen RTL: run 10's placement, trees and routing, then the ECO stage,
 the final stage and the GDS), unless the row names another run. Records are in
 `runs/`.
@@ -61,7 +61,7 @@ own, then judged by the sign-off command.
 
 | Run on run 15's database | Verdict |
 |---|---|
-| `signoff run signoff/comal_odc.toml -D build=build/release2` | not finished when this README was written: every check through LVS passed (slack 60 of 60, electrical 28 of 28, clocks 18 of 18, lvs 22 of 22), and its DRC with the kit's extra rules was still running |
+| `signoff run signoff/comal_odc.toml -D build=build/release2` | SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults |
 | `signoff run signoff/comal_odc.toml -D build=build/release2 --release` | SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults |
 | our own checks on the final layout (floorplan and keep-out, scan shift through 8 chains, four-state, spare coverage, decap, TopMetal2 spacing, BIST with a fault in each SRAM) | every one PASS |
 
