@@ -165,6 +165,16 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - 0 (DRC deck, seal ring and fill)
      - 0.963 (sign-off), 49.9% utilization
 
+   * - 15 with fill, run 15's database with the GDS fill extracted as grounded wires
+     - 0873a37 database, ``tools/fill_window.py`` and ``flow/scripts/fill_window.tcl``
+     - extraction and timing, ``func`` only
+     - -0.077 (1.12 scaling), +0.084 (nominal)
+     - -0.406 (1.12 scaling)
+     - +0.040 (fast corner)
+     - not applicable
+     - not applicable
+     - not applicable
+
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``

@@ -140,7 +140,9 @@ The tiled metal fill of ``gds_finish.py`` is added to the GDS after
 extraction, so it is not in the SPEF. Its coupling to the signal wires was not
 measured. It is covered only by sign-off's capacitance scaling, 1.12 times the
 nominal extraction at the slow corner, against which the slow-corner setup
-keeps +0.114 ns.
+keeps +0.114 ns. A later measurement on this database with the fill extracted
+as grounded wires (``r15_fill_window.rst``) shows that scaling to be the
+maximum-RC corner only: with the fill on top, setup misses by 0.077 ns.
 
 What was not run
 ----------------

@@ -169,9 +169,12 @@ Known weaknesses:
   0.70 ns of slew at the slow corner into the first cell. Sign-off's slew check
   counts the trees' register and macro clock pins, which are within 92.8 ps at
   the typical corner.
-- The metal fill is not in the extracted parasitics, so its coupling was not
-  measured. Only sign-off's 1.12 capacitance scaling at the slow corner covers
-  it.
+- The metal fill is not in the extracted parasitics. Extracted as grounded
+  wires on run 15 (`runs/r15_fill_window.rst`, an upper bound), it adds 4.4% to
+  the median net and 12.8% at the 90th percentile, and slow-corner setup then
+  misses by 0.077 ns on top of sign-off's 1.12 maximum-RC scaling (+0.084 ns at
+  nominal interconnect). Floating fill adds less, but by how much was not
+  measured, so the fill is not shown to be covered.
 - Three mutants survive (`fill_c1`, `state_read_c1`, `fill_c11` never reset).
   Each is cleared again by the next clock edge in reset or overwritten by the
   state sweep, and no test at the pins shows them.
