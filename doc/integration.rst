@@ -317,9 +317,10 @@ cells and wires on the final database.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.0 is signed off on its database (run 15): the sign-off command gives
-SIGNOFF PASS in its plain run and with ``--release``, and ``signoff/pending`` is
-empty. The items below are weaknesses that sign-off does not hold against the
+Release 1.0 is signed off. One ``make signoff`` from a clean checkout of its
+commit (run 16) rebuilt the layout of run 15 exactly, and the sign-off command
+gives SIGNOFF PASS on it in its plain run and with ``--release``.
+``signoff/pending`` is empty. The items below are weaknesses that sign-off does not hold against the
 block, with what we measured.
 
 =======================  =========================  ========================================  ===
@@ -337,9 +338,11 @@ memory BIST at speed     no gate-level run with     The final-netlist run puts 0
                          routed delays              every flop output and reads no SDF, so
                                                     its at-speed timing rests on the
                                                     bist-mode sign-off timing.
-fill and timing          not measured               The metal fill is not in the extracted    15
-                                                    SPEF. Only sign-off's 1.12 capacitance
-                                                    scaling at the slow corner covers it.
+fill and timing          -0.077 ns of setup at the  The metal fill is not in the extracted    15
+                         slow corner with the fill  SPEF. Extracted as grounded wires (an
+                         grounded, +0.084 ns at     upper bound), it adds 4.4% to the median
+                         nominal interconnect       net. Floating fill adds less, by an
+                                                    amount not measured.
 SRAM fast corner         -55 C against -40 C        The kit has no other fast view of the     15
                                                     SRAMs.
 setup margin             +0.114 ns (``func``) and   The coefficient unit's exponent and       15

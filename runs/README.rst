@@ -166,7 +166,7 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - 0.963 (sign-off), 49.9% utilization
 
    * - 15 with fill, run 15's database with the GDS fill extracted as grounded wires
-     - 0873a37 database, ``tools/fill_window.py`` and ``flow/scripts/fill_window.tcl``
+     - run 15's database, ``tools/fill_window.py`` and ``flow/scripts/fill_window.tcl`` of 7f335c1
      - extraction and timing, ``func`` only
      - -0.077 (1.12 scaling), +0.084 (nominal)
      - -0.406 (1.12 scaling)
@@ -175,13 +175,23 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - not applicable
      - not applicable
 
+   * - 16, make signoff from a clean checkout of the release commit
+     - 0873a37
+     - sign-off, every check of our own
+     - +0.114 (func, sign-off, slow corner); +0.123 bist, +0.941 scan
+     - 0
+     - +0.042 (every mode, fast corner)
+     - none
+     - 0 (DRC deck, seal ring and fill)
+     - 0.963 (sign-off), 49.9% utilization
+
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``
 (``flow/scripts/layout_png.py`` at 640 pixels).
 
-``signoff.csv`` holds the main figures of run 15. ``signoff run`` wrote it in
-two ``--record`` runs on run 15's database, ``--only
+``signoff.csv`` holds the main figures of run 16. ``signoff run`` wrote it in
+two ``--record`` runs on run 16's build folder, in its clone, ``--only
 size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage`` and
 ``--only sdc,constrained,exceptions``; a later run's ``record`` check compares
 against it.

@@ -1,5 +1,5 @@
 Metal fill on run 15: capacitance and slack with the fill extracted
-==================================================================
+===================================================================
 
 The tiled metal fill of ``gds_finish.py`` is drawn into the GDS after
 extraction, so no SPEF of the flow or of sign-off contains it. We measured what

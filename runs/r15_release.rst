@@ -10,7 +10,9 @@ sign-off ran on it with ``-D build=build/release2``, once plainly and once with
 ``--release``. It is not the product of one ``make signoff`` from a clean
 checkout: run 10 was built in the working tree while the scripts were being
 written, and the clean build of the time (run 14) used the route stage of
-28391f9, which missed setup.
+28391f9, which missed setup. Run 16 (``r16_clean_signoff.rst``), one ``make
+signoff`` from a clean checkout of the release commit, later rebuilt this
+layout exactly.
 
 Sign-off on run 15, with ``--release``::
 

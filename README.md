@@ -6,79 +6,77 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. Release 1.0 is signed off on its database,
-run 15: the sign-off command gives SIGNOFF PASS there, in its plain run and
-with `--release`, and every check of our own passes. That database was not built by one
-`make signoff` from a clean checkout (see Release 1.0).
+seven SRAMs, clocked at 120 MHz. Release 1.0 (commit 0873a37) is signed off:
+one `make signoff` from a clean checkout of that commit (run 16) rebuilt every
+stage from the RTL to the GDS and the hand-off views, the sign-off command gave
+SIGNOFF PASS there, plainly and with `--release`, and every check of our own
+passed.
 
 ![Final layout](runs/layout_final.png)
 
-The picture is the final GDS of run 15, the release database: seal ring, pad
+The picture is the final GDS of run 15, whose layout run 16 rebuilt exactly: seal ring, pad
 ring, the three SRAM strips, the core with metal fill, and the monitor keep-out
 as the empty square at the north-east.
 
 ## Targets
 
-Figures come from the sign-off runs on run 15 (`signoff run`, `signoff run
---release` and the two `--record` runs, on the database that the release flow of a4d54c2 built
-from the frozen RTL: run 10's placement, trees and routing, then the ECO stage,
-the final stage and the GDS), unless the row names another run. Records are in
-`runs/`.
+Figures come from run 16, `make signoff` from a clean checkout of 0873a37 (its
+sign-off run, the `--release` run and the two `--record` runs on its build
+folder, and our own checks that `make signoff` runs), unless the row names
+another run. Run 16's layout is identical to run 15's (same final netlist, DEF
+and SPEF), so the figures are also those of run 15. Records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | func +0.114 ns, scan +0.941 ns, bist +0.123 ns (typical and fast corners: func +2.018 and +3.059) | 15 |
-| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: func +0.042 ns, scan +0.042 ns, bist +0.042 ns; slow corner: func +0.184, scan +0.115, bist +0.184 | 15 |
-| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | 15 |
-| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 15 |
-| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | bench |
-| Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | bench |
-| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 52,781 logic cells at `NUM_WIDTHS = 3` (107,797 synthesised cells with buffers and ties) | 15 |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | func +0.114 ns, scan +0.941 ns, bist +0.123 ns (typical and fast corners: func +2.018 and +3.059) | 16 |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: func +0.042 ns, scan +0.042 ns, bist +0.042 ns; slow corner: func +0.184, scan +0.115, bist +0.184 | 16 |
+| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | 16 |
+| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 16 |
+| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | 16 (bench) |
+| Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | 16 (bench) |
+| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 52,781 logic cells at `NUM_WIDTHS = 3` (107,797 synthesised cells with buffers and ties) | 16 |
 | Starting core utilization | die set by the ring or by 53% | ring sets the die; 47% after placement | 10 |
-| Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 | 15 |
-| Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 15 |
-| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05% (12.5 mV), VSS 0.71% (8.5 mV) at the workload's power, so 1.31% and 0.88% at 1.25 times it (`tools/ir_map.py`, linear in current); fed from the four pads of each rail | 15 |
-| Power on the workload | reported | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.3 mW in the clock trees | 15 |
-| Antenna | clean | 0 nets | 15 |
-| Density after fill | within the rules | every layer within its rules after fill (Activ 36.6%, GatPoly 20.1%, Metal1 to TopMetal2 38.8% to 50.8%, from `flow/scripts/gds_finish.py`) | 15 |
-| Decap | at least 5% of free row area | 10.36% (`tools/check_decap.py`) | 15 |
-| Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | 15 |
-| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | 15 |
-| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items, every pin and port on its net | 15 |
-| Clock-pin slew | at most 150 ps at the typical corner | 92.8 ps worst (`out_data_q[43]/CLK`), 0 of 5378 pins over, every mode; bist port skew 0.429 ns against 0.5 | 15 |
-| SRAM output load | within each macro's 64 fF | worst 16.91 fF (`u_state_1` `A_DOUT[21]`), mean 10.66 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | 15 |
-| Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS: clean run in 20,486 core cycles; a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit (no routed delays, see `runs/bist_netlist.rst`) | 15 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 15 |
+| Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 | 16 |
+| Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 16 |
+| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05% (12.5 mV), VSS 0.70% (8.46 mV) at the workload's power; 1.31% and 0.88% at 1.25 times it (`tools/ir_map.py` on run 15, linear in current); fed from the four pads of each rail | 16, scaling 15 |
+| Power on the workload | reported | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.3 mW in the clock trees | 16 |
+| Antenna | clean | 0 nets | 16 |
+| Density after fill | within the rules | every layer within its rules after fill (Activ 36.6%, GatPoly 20.1%, Metal1 to TopMetal2 38.8% to 50.8%, from `flow/scripts/gds_finish.py`) | 16 |
+| Decap | at least 5% of free row area | 10.36% (`tools/check_decap.py`) | 16 |
+| Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | 16 |
+| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | 16 |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items, every pin and port on its net | 16 |
+| Clock-pin slew | at most 150 ps at the typical corner | 92.8 ps worst (`out_data_q[43]/CLK`), 0 of 5378 pins over, every mode; bist port skew 0.429 ns against 0.5 | 16 |
+| SRAM output load | within each macro's 64 fF | worst 16.91 fF (`u_state_1` `A_DOUT[21]`), mean 10.66 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | 16 |
+| Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS: clean run in 20,486 core cycles; a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit (no routed delays, see `runs/bist_netlist.rst`) | 16 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 16 |
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its database is run 15:
-run 10's routed database, built from the frozen RTL by the placement, clock
-tree and route stages that the release flow keeps (26cefac), taken on through
-the ECO stage, the final stage, the GDS with seal ring and fill and the
-hand-off views by the Makefile's recipes of a4d54c2 in a build folder of its
-own, then judged by the sign-off command.
+Release 1.0 is commit 0873a37. Run 16 is `make signoff` in a fresh clone of
+that commit with `build/` linked to an empty folder. It rebuilt synthesis,
+floorplan, placement, clock trees, routing, the ECO stage, the final stage,
+the GDS with seal ring and fill and the hand-off views in 3 h 29 min, and then
+ran the sign-off command and every check of our own
+(`runs/r16_clean_signoff.rst`).
 
-| Run on run 15's database | Verdict |
+| Run on run 16 | Verdict |
 |---|---|
-| `signoff run signoff/comal_odc.toml -D build=build/release2` | SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| `signoff run signoff/comal_odc.toml -D build=build/release2 --release` | SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| our own checks on the final layout (floorplan and keep-out, scan shift through 8 chains, four-state, spare coverage, decap, TopMetal2 spacing, BIST with a fault in each SRAM) | every one PASS |
+| `make signoff` (its `signoff run signoff/comal_odc.toml`, with the kit's extra DRC rules) | SIGNOFF PASS comal_odc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults |
+| `signoff run signoff/comal_odc.toml --release` in the clone | SIGNOFF PASS comal_odc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults |
+| `signoff run signoff/comal_odc.toml --only lock` in the working tree, whose lock files are those of 0873a37 | lock PASS, 2 of 2 items |
+| our own checks that `make signoff` runs on the final layout (floorplan and keep-out, scan shift through 8 chains, four-state, spare coverage, decap, TopMetal2 spacing, BIST with a fault in each SRAM) | every one PASS; `make signoff: every check passed` |
 
-The `--release` run leaves out the kit's extra DRC rules, as it does for any
-design over 10,000 cells, and the plain run runs them. `runs/signoff.csv` was
-recorded from run 15 in two `--only ... --record` runs, and both sign-off runs'
-`record` checks compare against it.
+The clone lies outside the project's working tree, where the locked limits'
+master copy cannot be reached, so its sign-off runs find no lock to compare
+and report `lock` as not applicable. The lock check was therefore run on its
+own in the working tree. `runs/signoff.csv` was recorded from run 16 in two
+`--only ... --record` runs in the clone.
 
-Run 15 was not produced by one `make signoff` from a clean checkout. Run 10,
-whose routed database it uses, was built in the working tree while the stage
-scripts were being written, and 26cefac restores exactly those placement, tree
-and route scripts. The clean build of the same session (run 14, `make signoff`
-in a fresh clone of 28391f9) built every stage through the hand-off views, but
-its route stage, since replaced, left the coefficient unit 0.60 ns short of
-setup, so it was stopped before its sign-off step. A clean `make signoff` of
-this commit has not been run, so whether it reproduces run 15's margins is not
-shown.
+Run 16 reproduces run 15 exactly. Its final netlist and DEF are identical to
+run 15's and its SPEF differs only in the date line, so run 15's records
+(`r15_release.rst`, `r15_fill_window.rst`, `ir_drop.rst`, `bist_netlist.rst`)
+describe the same layout.
 
 Closed in this release: test-mode hold (-0.008 ns in run 8), the SRAM output
 load (66.83 fF in run 8), the clock-pin slew (164 ps in run 8) and the spare
@@ -147,13 +145,13 @@ the tool that consumes it. `signoff/pending` is empty. The records in `runs/`
 give the cause and fix of each miss of run 8 (`r15_release.rst`), the ECO
 stage's first trial (`r10_eco_trial.rst`), the read register and placement
 density trials (`r11_read_registers.rst`, `r13_placement_density.rst`), the
-clean build (`r14_clean_build.rst`), the output window decision
+clean builds (`r14_clean_build.rst`, `r16_clean_signoff.rst`), the metal fill
+(`r15_fill_window.rst`), the output window decision
 (`r10_output_window.rst`), the IR drop (`ir_drop.rst`) and the final-netlist
 BIST (`bist_netlist.rst`).
 
 Known weaknesses:
 
-- Release 1.0 was not built by one clean `make signoff` (see Release 1.0).
 - The setup margin is thin: +0.114 ns in func and +0.123 ns in bist at the slow
   corner, on the coefficient unit's exponent and rate product stages. A denser
   placement (0.62) read 0.07 ns better at global route in run 13 but is not in
@@ -176,8 +174,13 @@ Known weaknesses:
   nominal interconnect). Floating fill adds less, but by how much was not
   measured, so the fill is not shown to be covered.
 - Three mutants survive (`fill_c1`, `state_read_c1`, `fill_c11` never reset).
-  Each is cleared again by the next clock edge in reset or overwritten by the
-  state sweep, and no test at the pins shows them.
+  In func and bist modes the reset synchronizers release only after two
+  `core_clk` edges, and the lane clock gates run in reset, so each of these
+  registers loads 0 from registers already in reset and no test at the pins
+  can show the mutant. Only a scan-mode reset (synchronizers bypassed) with
+  `core_clk` stopped throughout could leave a stale value, which we expect the
+  state sweep after reset to hide. No bench run tries that case, and this rests
+  on reasoning, not on a proof.
 - The logic is larger than planned (52,781 cells against about 31,000), because
   the planned figure is too low for the 22 multipliers of the arithmetic.
 - The SRAM fast-corner Liberty is characterised at -55 C, the only fast view in
