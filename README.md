@@ -113,8 +113,9 @@ empty home folder it took 15 min 59 s on a loaded machine (commit 1820ad2).
 Each stage reruns when the content of its inputs changes (`tools/stamp.sh`).
 `build/` may be a link to a scratch disk. Detailed routing, the ECO stage and
 the final stage run on eight threads (`ROUTE_THREADS`), the others on four.
-The routing and ECO stages take about two hours, and a whole sign-off run about
-90 minutes, most of it in the DRC deck.
+From a clean build, `make signoff` took 3 h 29 min in run 16: 1 h 39 min for
+the stages to the hand-off views (detailed routing 27 min), 94 min for the
+sign-off command, most of it in the DRC deck, and 16 min for our own checks.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in
