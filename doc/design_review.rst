@@ -206,3 +206,91 @@ These changes have not yet had a review of their own.
        still missed by 0.26 ns after global routing (``runs/``, run 8). One more
        16 by 12 bit multiplier.
      - the bench runs, routed timing of run 9
+
+Revision 1.1 review
+-------------------
+
+Revision 1.1 changes the core pipeline, the output launch edge and the clock
+pad nets to widen the margins of release 1.0 (run 16). The change plan was
+reviewed like the first plan, against the requirements, the plan and the
+released specification, interface document, constraints and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A falling-edge launch alone moves the earliest change of every output
+       bit to 4.62 to 4.69 ns after the capture edge, which leaves about 3.6 ns
+       of hold. Setup and hold slack together are only 2.3 to 2.9 ns per bit
+       at the slow corner (run 9), so setup fails by about 0.3 to 1.0 ns there,
+       and by up to 0.3 ns at the fast corner.
+     - serious
+     - Falling-edge launch, and a delay on the ``out_clk_fwd`` leaf alone,
+       sized from the per-bit sums of setup and hold slack at the slow and
+       the fast corner (about 0.9 ns fast and 2.0 ns slow). No delay cell on
+       the bus.
+     - sign-off output setup and hold per bit in ``func`` and ``bist`` at
+       every corner, at least +0.3 ns in ``func``; the bench
+   * - R2
+     - The worst ``bist`` path is ``rate_c4`` to ``exponent_c5`` (+0.123 ns),
+       the exponent product with its saturation. Reading the position entry a
+       cycle earlier frees only the record select and ``T_w - d`` in C4, and
+       leaves C5 whole, so setup stays near +0.12 ns.
+     - serious
+     - The exponent product is split over two stages (partial products on
+       ``r[15:8]`` and ``r[7:0]``, then sum and saturation), and the rate
+       product too (partial products on the two halves of ``m_band``, then
+       sum, saturation and record select). The lanes' C4 results wait two
+       more cycles.
+     - sign-off slow-corner setup of at least +0.40 ns in ``func`` and
+       ``bist``, with the worst 20 paths at global route before and after
+   * - R3
+     - A stream legal under release 1.0's rules (an ``INIT_VOLTAGE`` write, then
+       11 words with two 4-pixel lines 32 ``pix_clk`` apart, all within 512
+       core cycles) queues in the input FIFO during the sweep and leaves it
+       back to back. Pixel 0 of the second line then reads its state word 9 to
+       10 cycles before the first line writes it, and every queued pixel
+       exceeds the 24-cycle latency.
+     - moderate
+     - The sender's rules are derived at the FIFO's output. No pixel word may
+       follow an ``INIT_VOLTAGE`` write until the sweep has ended and the
+       queue has drained, and the line period and configuration gaps then
+       apply as before. The case generator checks every rule.
+     - the case generator's rule check, seen to reject the stream above; the
+       locked cases
+   * - R4
+     - A clock-path transition limit of 150 ps fails at the pads' outside
+       pins in every mode, because the clock inputs carry a 1.0 ns input
+       transition and the ``out_clk_fwd`` pad into 10 pF has a 1.7 to 3.7 ns
+       transition.
+     - moderate
+     - The limit is applied from each clock pad's core pin through the trees
+       to the ``out_clk_fwd`` pad's core-side input. The pads' outside pins
+       stay with the pad and board rules.
+     - clock-network slew script in ``make signoff`` at every corner and
+       mode, seen to fail once
+   * - R5
+     - A falling-edge register that replaces the rising-edge one presents each
+       beat one whole output cycle earlier, not half a cycle, and a falling
+       stage added behind the rising register adds nothing. One added core
+       stage gives 21.2 cycles and two give 22.2.
+     - moderate
+     - The latency table is recomputed for two added core stages and the
+       falling-edge output register.
+     - latency figure of every bench run, at most 24
+   * - R6
+     - An SDF written by OpenSTA carries timing checks that Icarus does not
+       support, with a warning each, which the BIST script takes as a
+       failure. Flat escaped instance names with dots do not resolve in an
+       annotation of the whole design.
+     - moderate
+     - The SDF is written without timing checks and annotated one instance
+       per call, the SRAMs' clock-to-output arcs included.
+     - final-netlist BIST with the slow and the fast SDF, clean and with a
+       stuck-at bit in each SRAM

@@ -120,6 +120,8 @@ Timing rules for the sender:
      - 32 ``pix_clk`` cycles
    * - ``INIT_VOLTAGE`` write to the 17th word after it
      - 512 core cycles (320 ``pix_clk`` cycles at 74.25 MHz)
+   * - ``INIT_VOLTAGE`` write to the next pixel word
+     - 600 core cycles (5.0 us, 372 ``pix_clk`` cycles at 74.25 MHz)
    * - ``pix_clk`` frequency
      - at most that of ``core_clk``
 
@@ -289,10 +291,13 @@ Each beat with ``out_valid`` high carries one pixel. Lane ``l`` takes
 The driver drives the column with ``16 * L + 8`` for the chosen width's time
 (see the specification, "The driver's definition of a beat").
 
-Data is launched on the rising edge of ``out_clk``, and ``out_clk_fwd`` is
-``out_clk`` through the same kind of output pad. The receiver samples on the
-rising edge of ``out_clk_fwd`` that follows the launch. ``out_data`` holds its
-last value between beats. The beats of a line leave in pixel order.
+Data is launched on the falling edge of ``out_clk``. ``out_clk_fwd`` is
+``out_clk`` through a short delay and the same kind of output pad, in phase with
+``out_clk`` apart from that delay. The receiver samples on the rising edge of
+``out_clk_fwd`` that follows the launch, half a cycle later. With 10 pF on every
+pin, each bit is stable from 4.5 ns before to 1.0 ns after that edge (in
+``bist`` mode from 4.0 ns before to 1.0 ns after). ``out_data`` holds its last
+value between beats. The beats of a line leave in pixel order.
 
 In ``bist`` mode ``out_data[0]`` is done, ``out_data[1]`` pass and
 ``out_data[8:2]`` the fail bit of each SRAM (gamma 0, 1, 2, state 0, 1, 2,
@@ -329,7 +334,7 @@ Where requests meet
    * - ``SET_ADDRESS`` after the first word of a position record
      - The half-written record is discarded.
    * - register write and a pixel in flight
-     - A pixel within 14 core cycles of the write may use either value (the
+     - A pixel within 16 core cycles of the write may use either value (the
        order is free). The configuration gap rule keeps every pixel clear of
        this.
    * - input FIFO full

@@ -18,8 +18,8 @@ The chip is one flat level, ``comal_odc``, in IHP SG13G2 with its pad ring. The
 target is 120 MHz at the slow corner (1.08 V, 125 C) and seven SRAMs. The
 planned size of about 31,000 cells is corrected to about 51,500 logic cells at
 ``NUM_WIDTHS = 3``, because the arithmetic alone needs 22 multipliers of about
-1,000 cells each at three widths (see Settling model). The RTL is frozen (see
-RTL freeze).
+1,000 cells each at three widths (see Settling model). The RTL is frozen, and
+revision 1.1 changed it for timing margins only (see RTL freeze).
 
 Operation in brief
 ------------------
@@ -77,24 +77,38 @@ so each crossing path is bounded by 8.333 ns, the shorter of its two periods.
 This keeps the bits of a Gray pointer within one change of each other at the
 reader.
 
-Each clock pad drives one tree. The pixel and output trees start at clock
-multiplexers, which switch them to ``core_clk`` in ``scan`` and ``bist`` mode.
-The core tree has a subtree behind each clock gate (each lane, the coefficient
-unit, the configuration registers and the memory BIST). The tree builder puts
-at most 8 sinks in a leaf cluster of at most 60 um, because the library limits
-every cell to a fanout of 8, and it rebuffers trunks every 100 um with
-``sg13g2_buf_16`` at the root. The ``out_clk_fwd`` pad hangs on a leaf buffer
-of its own beside the output registers' leaves, so the forwarded clock keeps
-their latency.
+Each clock pad drives one tree. A clock buffer stands beside each clock pad's
+core pin, with repeaters along the channel to the root multiplexers, so that no
+pad drives the millimetre of wire to its roots alone (in release 1.0 these nets
+reached 0.41 to 0.70 ns of slew at the slow corner). The pixel and output trees
+start at clock multiplexers, which switch them to ``core_clk`` in ``scan`` and
+``bist`` mode. The core tree has a subtree behind each clock gate (each lane,
+the coefficient unit, the configuration registers and the memory BIST). The
+output tree has one subtree behind a clock inverter, which clocks the beat
+registers on the falling edge of ``out_clk`` (section "Output"). The tree
+builder puts at most 8 sinks in a leaf cluster of at most 60 um, because the
+library limits every cell to a fanout of 8, and it rebuffers trunks every
+100 um with ``sg13g2_buf_16`` at the root.
 
-Sign-off limits the slew at every clock pin to 150 ps at the typical corner.
-Run 8 read 164 ps at the typical corner and 203 ps at the slow one on the same
-pin, a ratio of 1.24, so the limit is about 185 ps at the slow corner. After
-global route every register, latch, clock-gate and macro clock pin over 140 ps
-at the slow corner gets a buffer of its own, and the ECO stage buffers any that
-is still over 130 ps at the typical corner. Such a buffer ahead of a port
-register would break the 0.5 ns port skew, so the ECO stage takes those out
-again.
+The ``out_clk_fwd`` pad hangs on a leaf buffer of its own beside the output
+registers' leaves, followed by the leaf delay that centres the output window
+(section "Output"). Nothing else is on that leaf, so the delay moves only the
+forwarded clock.
+
+Every pin of the clock networks, from each clock pad's core pin through
+buffers, inverters, clock gates and multiplexers to the clock pins and to the
+core-side input of the ``out_clk_fwd`` pad, must have a slew of at most 150 ps
+at the typical corner. Run 8 read 164 ps at the typical corner and 203 ps at
+the slow one on the same pin, a ratio of 1.24, so the trees are built to about
+185 ps at the slow corner. The pads' outside pins are left to the pad and board
+rules, because the clock inputs arrive with a 1.0 ns transition and the
+``out_clk_fwd`` pad drives 10 pF. After global route every register, latch,
+clock-gate and macro clock pin over 140 ps at the slow corner gets a buffer of
+its own, and the ECO stage buffers any that is still over 130 ps at the typical
+corner. Such a buffer ahead of a port register would break the 0.5 ns port
+skew, so the ECO stage takes those out again. ``make signoff`` reads the slew
+at every such pin in every mode at each corner and fails on any pin over its
+limit.
 
 Modes
 -----
@@ -329,60 +343,81 @@ register, and every SRAM output goes into a register with no logic between.
      - SRAM read access; read data captured straight from the SRAM pins; the
        row band's rate multiplier ``m_band`` registered
    * - C4
-     - rate products of both records of the entry, then the pixel's record
-       select, giving ``r``; effective times ``t_w``; in each lane
-       the pixel's half of the state word and ``diff = V_t - V_prev``
+     - partial products of both records' rates with ``m_band[11:6]`` and
+       ``m_band[5:0]``; the pixel's delay ``d`` and the effective times ``t_w``;
+       in each lane the pixel's half of the state word and
+       ``diff = V_t - V_prev``
    * - C5
-     - exponents ``x_w``
+     - rate sums, saturation and the pixel's record select, giving ``r``
    * - C6
-     - segment, fraction, table values and unreachable flags
+     - exponent partial products ``t_w * r[15:8]`` and ``t_w * r[7:0]``
    * - C7
+     - exponent sums and saturation, giving ``x_w``
+   * - C8
+     - segment, fraction, table values and unreachable flags
+   * - C9
      - interpolation partial products, with the fraction split into
        ``f[12:7]`` and ``f[6:0]``
-   * - C8
+   * - C10
      - interpolation sums, floor shift and unreachable values; coefficients
        registered, one copy per lane
-   * - C9
-     - candidate partial products ``diff * g[15:8]`` and ``diff * g[7:0]``
-   * - C10
-     - candidate drives ``A_w``
    * - C11
+     - candidate partial products ``diff * g[15:8]`` and ``diff * g[7:0]``
+   * - C12
+     - candidate drives ``A_w``
+   * - C13
      - width choice: range compares, shortest reachable else longest at full
        scale, select; the lane word ``{A[15:4], c}`` is this register
-   * - C12
+   * - C14
      - ``V_sent - V_prev`` and the write-back partial products on ``s_c[15:8]``
        and ``s_c[7:0]``; output FIFO write
-   * - C13
+   * - C15
      - reached voltage; state port B address, data and mask registers
-   * - C14
-     - state port B write at the end of C14
+   * - C16
+     - state port B write at the end of C16
 
 Each multiplication is split over two stages, because a 17 by 16 bit product
 with its sum does not fit one 8.333 ns cycle at the slow corner once placed. The
-split is exact: the floor shift is applied to the full sum only. The width
-choice keeps a stage of its own, and the lane word and ``V_sent`` are wires from
-its register, so the split adds no latency.
+split is exact: the floor shift and the saturation are applied to the full sum
+only. In release 1.0 the rate product (C4) and the exponent product (C5) were
+still whole, and they set the slow-corner setup margin (+0.114 ns in ``func``,
++0.123 ns in ``bist`` from ``rate_c4`` to ``exponent_c5``, run 16). Splitting
+both adds two stages. The lanes' C4 results wait the two extra cycles in their
+delay line, because the coefficients reach the lanes at C10 instead of C8. The
+width choice keeps a stage of its own, and the lane word and ``V_sent`` are
+wires from its register, so the split adds no latency there.
 
 Nothing stalls. A word enters C0 on every core cycle in which the input FIFO is
-not empty and the core is ready. The output FIFO is written at the end of C12,
-because the lane word is complete at C11 and the write-back does not change it.
+not empty and the core is ready. The output FIFO is written at the end of C14,
+because the lane word is complete at C13 and the write-back does not change it.
 
 Pixel ``p`` of a line reads its state word at the end of C2 and writes it at the
-end of C14, twelve core cycles later. The design does not forward in-flight
-state writes. Two limits keep every state read behind the write that it needs
-(design review finding 10 and the second review's case 2):
+end of C16, fourteen core cycles later. The design does not forward in-flight
+state writes. Three rules for the sender keep every state read behind the write
+that it needs (design review finding 10, the second review's case 2 and the
+revision 1.1 review's R3):
 
 * the line period (from the first pixel of a line to the first pixel of the
   next) must be at least 32 ``pix_clk`` cycles;
 * the last configuration word of a blanking period must come at least 32
   ``pix_clk`` cycles before the next pixel, and the first configuration word
-  must come at least 32 ``pix_clk`` cycles after the last pixel.
+  must come at least 32 ``pix_clk`` cycles after the last pixel;
+* no pixel word may follow an ``INIT_VOLTAGE`` write until the sweep that it
+  starts has ended and the input FIFO has drained (section "State sweep").
 
-Both hold when ``pix_clk`` is no faster than ``core_clk``. A shorter gap can
-return the state word from before a write of the same word, or undefined data
-where port A reads and port B writes one word in the same cycle. The lane word
-of such a pixel is then undefined, but the stream and its framing go on. With a
-faster ``pix_clk`` the input FIFO fills and words are lost.
+The first two hold at the input FIFO's output only while the FIFO passes words
+at the rate they arrive, and they hold there when ``pix_clk`` is no faster than
+``core_clk``, since 32 ``pix_clk`` cycles are then at least 32 core cycles. During
+a sweep the FIFO stops, and the words queued behind it leave back to back, one
+per core cycle. Two lines queued there would reach C0 a few cycles apart, and
+the second line would read its state words before the first one writes them.
+The third rule therefore keeps every pixel out of the FIFO until it is empty
+again. A stream that breaks a rule can return the state word from before a
+write of the same word, or undefined data where port A reads and port B writes
+one word in the same cycle. The lane word of such a pixel is then undefined,
+but the stream and its framing go on. With a faster ``pix_clk`` the input FIFO
+fills and words are lost. The case generator checks every case against these
+rules.
 
 Latency budget
 --------------
@@ -399,14 +434,15 @@ From the ``pix_clk`` edge that samples a pixel at its pads to the
      - 13.5 ns
    * - write pointer synchronizer and read into C0 (three core cycles)
      - 25.0 ns
-   * - C0 to the output FIFO write at the end of C12 (twelve core cycles)
-     - 100.0 ns
-   * - read pointer synchronizer, read and output register (three output cycles)
-     - 30.0 ns
+   * - C0 to the output FIFO write at the end of C14 (fourteen core cycles)
+     - 116.7 ns
+   * - write pointer synchronizer into the output domain and the falling-edge
+       output register (two output cycles)
+     - 20.0 ns
    * - the beat itself (one output cycle)
      - 10.0 ns
    * - total
-     - 178.5 ns (21.4 core cycles)
+     - 185.2 ns (22.2 core cycles)
 
 The requirement is at most 24 core cycles.
 
@@ -419,7 +455,7 @@ interface document (sections "Configuration words" and "Registers"). A
 register write takes effect for words that follow it in the stream. A gamma or
 position write takes the SRAM's slot in C2 in place of a read, so a
 single-port SRAM never sees a read and a write together. A state fill travels
-down the pipeline and writes port B at the end of C14, the slot that
+down the pipeline and writes port B at the end of C16, the slot that
 write-back uses.
 
 State sweep
@@ -432,14 +468,65 @@ sweep waits for the pipeline to drain, and the core reads no input word from the
 trigger until the sweep ends. Words that arrive meanwhile wait in the input
 FIFO, and those beyond its 16 entries are lost, so the sender must leave at
 least 512 core cycles (320 ``pix_clk`` cycles at 74.25 MHz) after an
-``INIT_VOLTAGE`` write before more than 16 further words. Gamma and position
-tables are not initialised by any reset.
+``INIT_VOLTAGE`` write before more than 16 further words.
+
+When the sweep ends, the queued words leave the FIFO back to back, so a pixel
+among them would meet the words ahead of it closer than the sender sent them.
+The first pixel after an ``INIT_VOLTAGE`` write must therefore reach the FIFO
+only once the sweep has ended and the queue is empty. In the worst case the
+write waits one ``pix_clk`` cycle (13.5 ns) to enter the FIFO, up to 15 core
+cycles behind words queued ahead of it and 3 cycles in the pointer
+synchronizer and the read into C0, then 16 cycles for the pipeline to drain
+through C16, the 512 sweep cycles and up to 16 cycles for the queued words to
+leave. That is 13.5 ns and 562 core cycles (4.70 us), and the rule is set at
+600 core cycles (5.0 us, 372 ``pix_clk`` cycles at 74.25 MHz) from the
+``INIT_VOLTAGE`` write to the next pixel word. Gamma and position tables are
+not initialised by any reset.
 
 Output
 ------
 
 Each pixel gives one beat of three 15-bit lane words. The word format and the
 bus timing are given in the interface document (section "Output bus").
+
+The beat registers (``out_data`` and ``out_valid``) are clocked on the falling
+edge of ``out_clk``, through a clock inverter at the head of their subtree. The
+output FIFO's read side stays on the rising edge. Its empty flag and read data
+change only at rising edges, so each falling edge registers the word that the
+next rising edge pops. The receiver samples on the rising edge of
+``out_clk_fwd``, in phase with ``out_clk``, so each beat is launched half a
+cycle before the edge that takes it and one whole output cycle earlier than
+with a rising-edge register.
+
+The output window follows from the per-bit slacks. Let ``H`` be a bit's hold
+slack and ``S`` the sum of its setup and hold slack. Release 1.0 without its
+delay chains had the earliest change of every bit 0.31 to 0.38 ns ahead of the
+capture edge. The falling edge moves the change 5.0 ns later, so ``H`` is about
+3.6 ns at every corner, while ``S`` is about 2.3 ns at the slow corner and 3.1 ns
+at the fast one (run 9). Setup slack ``S - H`` would then be about -1.3 ns at
+the slow corner and -0.4 ns at the fast one. A delay ``D`` on the ``out_clk_fwd``
+leaf moves the capture edge later, so it gives setup ``S - H + D`` and hold
+``H - D``. A chain of delay cells is about 2.2 times slower at the slow corner
+than at the fast one, which helps here, because setup is shortest at the slow
+corner. With ``D`` about 1.0 ns fast and 2.2 ns slow the estimate gives a
+setup slack of 0.56 ns fast and 0.86 ns slow and a hold slack of 2.57 ns fast
+and 1.44 ns slow, against the target of at least 0.3 ns on every bit at every
+corner. The ``bist`` mode constrains ``D`` from above. Its forwarded clock
+runs at 8.333 ns, so the falling edge comes only 4.17 ns after the rising one,
+and the 1.0 ns hold at the slow corner leaves ``4.17 - 0.31 - D - 1.05 >= 0``,
+so ``D`` must stay below about 2.8 ns there. The flow sizes the leaf delay
+after the clock trees from each corner's measured slacks (each corner in a
+session of its own), choosing the chain that keeps the smallest of the four
+``func`` slacks largest while ``bist`` keeps its hold.
+
+In ``bist`` mode the tester reads the status levels on ``out_data[8:0]`` once
+done is high, and the beat registers keep the 1.0 ns hold to ``out_clk_fwd``.
+With the estimate above the latest change of a bit falls about 3.6 ns after the
+capture edge at the slow corner and 3.9 ns at the fast one, which leaves
+``8.333 - 3.9 - 0.25``, about 4.2 ns, for the receiver's setup. The
+constraints use a 4.0 ns receive setup in ``bist`` (2.0 ns in release 1.0).
+In ``scan`` mode the bus keeps the functional 4.5 ns and 1.0 ns against the
+forwarded clock.
 
 FIFOs
 -----
@@ -573,7 +660,13 @@ or 668 flops each in run 8). Chain ``i`` starts at the ``pix_data[i]`` pad, runs
 flops of the pixel tree, then the core tree, then the output tree, and ends on
 the ``out_data`` register of bit ``i``, which drives the scan-out multiplexer of
 that pad. A negative-level lockup latch, gated by the launching flop's clock,
-sits at each change of tree, so each chain has two. ``scan_en`` is free in the
+sits at each change of tree, so each chain has two. The beat registers run on
+the falling edge, and a rising-edge flop followed by a falling-edge one would
+pass its bit on within the same cycle and lose the falling-edge flop's own bit.
+The falling-edge registers of a chain therefore sit together at its end, behind
+one more lockup latch of the same kind, which holds the last rising-edge bit
+through the high phase. The scan outputs then change on the falling edge, like
+the functional bus, and keep its budget against ``out_clk_fwd``. ``scan_en`` is free in the
 flow and held by case analysis at sign-off. Clock gates use the kit's gate with
 a test enable (``sg13g2_slgcp_1``) behind a wrapper, with the test enable high
 in ``scan`` mode.
@@ -598,7 +691,8 @@ fill.
    * - Region (die y, um)
      - Contents
    * - 365 to 415
-     - channel for south pad wiring and the clock roots
+     - channel for south pad wiring, the clock pads' buffers and the clock
+       roots
    * - 415 to 635
      - strip A, pins north: state 0, gamma 0
    * - 635 to 885
@@ -761,7 +855,13 @@ The final layout gets these checks of our own, besides the sign-off command.
        out changed
    * - ``tests/bist_netlist/run.sh``
      - the memory BIST of the final netlist does not pass in Icarus, or does not
-       fail on the one SRAM with a stuck-at bit
+       fail on the one SRAM with a stuck-at bit, with flop delays alone and with
+       the SDF of the final layout at the slow and at the fast corner
+   * - ``flow/scripts/clock_slew.tcl``
+     - a clock-network pin has a slew over 150 ps at the typical or fast corner,
+       or over 185 ps at the slow corner, in any mode
+   * - fill timing
+     - slow-corner setup with the fill extracted is below 0 ns in any mode
    * - ``tools/check_spares.py``
      - a point of the core outside the keep-out lies more than 150 um from a
        complete spare set
@@ -774,9 +874,13 @@ The final layout gets these checks of our own, besides the sign-off command.
      - utilization, the keep-out, pin sides, macro orientation, chains or the
        routing layers differ from this document
 
-The SDC sets no slew limit on clock paths, so there is no clock-pin slew check
-of our own. The sign-off command's own clock check holds clock pins to 150 ps
-at the typical corner.
+The clock-network slew check reads every pin from each clock pad's core pin
+to the clock pins and the ``out_clk_fwd`` pad's core-side input (section
+"Clocks"), in every mode at each corner with that corner's parasitics. The
+fill timing check puts the GDS fill back into a copy of the final database as
+grounded wires, extracts the slow corner with sign-off's scaling and times every
+mode. Grounded fill is an upper bound, because the extraction has no floating
+fill, and real fill couples in series and adds less.
 
 RTL freeze
 ----------
@@ -787,3 +891,10 @@ multiplier is registered at C3, and the record select follows the rate
 products, because either select ahead of the product missed C4. A later RTL
 change needs a reason from a report, a review finding or a failing test, and
 the design review lists it among the changes to the plan.
+
+Revision 1.1 changes the RTL after freeze for the margins that release 1.0
+left (run 16): the rate and exponent products of the coefficient unit are split
+over two stages each, and the beat registers take the falling edge of
+``out_clk``. The reasons and their review are in the design review's revision
+1.1 table. Function, pinout and the interface as seen at the pins are those of
+release 1.0.
