@@ -119,9 +119,13 @@ Timing rules for the sender:
    * - last configuration word to next pixel
      - 32 ``pix_clk`` cycles
    * - ``INIT_VOLTAGE`` write to the 17th word after it
-     - 512 core cycles (320 ``pix_clk`` cycles at 74.25 MHz)
-   * - ``INIT_VOLTAGE`` write to the next pixel word
-     - 600 core cycles (5.0 us, 372 ``pix_clk`` cycles at 74.25 MHz)
+     - 600 core cycles (372 ``pix_clk`` cycles at 74.25 MHz)
+   * - ``INIT_VOLTAGE`` write to the next pixel or the next ``INIT_VOLTAGE``
+       write
+     - 600 core cycles (372 ``pix_clk`` cycles at 74.25 MHz)
+   * - reset release to the first word
+     - 600 core cycles, and the first pixel follows a sample with
+       ``pix_vsync`` high
    * - ``pix_clk`` frequency
      - at most that of ``core_clk``
 

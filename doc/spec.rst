@@ -465,23 +465,27 @@ After a core reset, and after each ``INIT_VOLTAGE`` write, the core writes
 ``INIT_VOLTAGE`` into both halves of all 512 words of each state SRAM on port
 B, one word per cycle in all three lanes together (512 cycles). A triggered
 sweep waits for the pipeline to drain, and the core reads no input word from the
-trigger until the sweep ends. Words that arrive meanwhile wait in the input
-FIFO, and those beyond its 16 entries are lost, so the sender must leave at
-least 512 core cycles (320 ``pix_clk`` cycles at 74.25 MHz) after an
-``INIT_VOLTAGE`` write before more than 16 further words.
+trigger until the sweep ends. Words that arrive meanwhile wait in the 16-entry
+input FIFO, and those beyond it are lost.
 
 When the sweep ends, the queued words leave the FIFO back to back, so a pixel
 among them would meet the words ahead of it closer than the sender sent them.
 The first pixel after an ``INIT_VOLTAGE`` write must therefore reach the FIFO
 only once the sweep has ended and the queue is empty. In the worst case the
-write waits one ``pix_clk`` cycle (13.5 ns) to enter the FIFO, up to 15 core
-cycles behind words queued ahead of it and 3 cycles in the pointer
-synchronizer and the read into C0, then 16 cycles for the pipeline to drain
-through C16, the 512 sweep cycles and up to 16 cycles for the queued words to
-leave. That is 13.5 ns and 562 core cycles (4.70 us), and the rule is set at
-600 core cycles (5.0 us, 372 ``pix_clk`` cycles at 74.25 MHz) from the
-``INIT_VOLTAGE`` write to the next pixel word. Gamma and position tables are
-not initialised by any reset.
+write takes one ``pix_clk`` cycle (up to 2 core cycles) to enter the FIFO and 3
+core cycles in the pointer synchronizer and the read into C0, waits 15 cycles
+behind words queued ahead of it, and then 16 cycles for the pipeline to drain
+through C16. The sweep takes 512 cycles, and up to 16 queued words then take 16
+cycles to leave. That is 564 core cycles (4.70 us) in all, and the sender's rule
+is set at 600 core cycles (5.0 us, 372 ``pix_clk`` cycles at 74.25 MHz) from
+the ``INIT_VOLTAGE`` write to the next pixel word. A second ``INIT_VOLTAGE``
+write waits behind the first sweep in the same way, and the FIFO frees no entry
+before the sweep ends (548 cycles in the worst case), so the same 600 cycles
+apply to the next ``INIT_VOLTAGE`` write and to the 17th word after the write.
+After a reset the pixel domain refuses words until the sweep is done, so the
+first word also comes 600 core cycles after the reset is released. The case
+generator holds every case to these rules. Gamma and position tables are not
+initialised by any reset.
 
 Output
 ------

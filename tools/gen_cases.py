@@ -23,6 +23,21 @@ SWEEP_WAIT = 600
 SWEEP_WORDS = 16
 GENERATOR = "tools/gen_cases.py"
 
+# Nominal clock periods
+CORE_PS = 8333
+PIX_PS = 13468
+
+# Sweep rules in core cycles
+# The sweep ends up to 548 core cycles after an INIT_VOLTAGE write at the pins,
+# and only then does the FIFO free an entry, so the 17th word after the write
+# keeps the same 600 cycles as the next pixel.
+SWEEP_QUEUE = 600
+# An INIT_VOLTAGE word can wait behind 15 words, the pipeline then drains
+# through C16, the sweep takes 512 cycles and up to 16 queued words leave back
+# to back, 564 core cycles in all. A pixel must not enter the input FIFO before
+# then, because queued lines leave back to back and read state ahead of its write.
+SWEEP_CLEAR = 600
+
 
 class CaseError(Exception):
     pass
@@ -118,39 +133,97 @@ class Stream:
         return "\n".join(lines) + "\n"
 
 
-# Bus rules and expected beats
+# Sender rules
+
+def pix_cycles(core_cycles):
+    return -(-core_cycles * CORE_PS // PIX_PS)
+
+
+def check_sender(case, runs):
+    decoder = cm.ComalModel()
+    ready = pix_cycles(SWEEP_CLEAR)
+    words = []
+    vsync_seen = None
+    cycle = 0
+    for count, de, vsync, data in runs:
+        if vsync and vsync_seen is None and cycle + count > ready:
+            vsync_seen = max(cycle, ready)
+        for offset in range(count if de else 0):
+            kind = "config" if vsync else "pixel"
+            if vsync:
+                sweeps = decoder.sweeps
+                decoder.configure(data & 0xFFFFFF)
+                if decoder.sweeps != sweeps:
+                    kind = "init"
+            words.append((cycle + offset, kind))
+        cycle += count
+
+    def rule(name, start, end, minimum, core_cycles=None):
+        limit = f"{minimum} pix_clk cycles"
+        if core_cycles is not None:
+            limit += f" ({core_cycles} core cycles)"
+        require(end - start >= minimum,
+                f"{case}: {name} is {end - start} pix_clk cycles (cycles {start} to {end}), "
+                f"the minimum is {limit}")
+
+    # The stream starts as the reset is released. The pixel domain refuses every
+    # word until the reset sweep is done, so the first word of either kind waits
+    # as long as a pixel after an INIT_VOLTAGE write, and the first pixel must
+    # follow a pix_vsync high sample to start a frame.
+    if words:
+        rule("reset to the first word", 0, words[0][0], ready, SWEEP_CLEAR)
+    first_pixel = next((at for at, kind in words if kind == "pixel"), None)
+    if first_pixel is not None:
+        require(vsync_seen is not None and vsync_seen < first_pixel,
+                f"{case}: no pix_vsync high from cycle {ready}, the end of the reset sweep, "
+                f"to the first pixel at cycle {first_pixel}")
+
+    # Gaps at the pins
+    last_pixel = last_config = line_start = None
+    for index, (at, kind) in enumerate(words):
+        if kind == "pixel":
+            if index == 0 or words[index - 1] != (at - 1, "pixel"):
+                if line_start is not None:
+                    rule("line period", line_start, at, MIN_GAP)
+                line_start = at
+            if last_config is not None:
+                rule("last configuration word to next pixel", last_config, at, MIN_GAP)
+            last_pixel = at
+        else:
+            if last_pixel is not None:
+                rule("last pixel to first configuration word", last_pixel, at, MIN_GAP)
+            last_config = at
+
+        # Sweep after an INIT_VOLTAGE write
+        if kind == "init":
+            later = words[index + 1:]
+            if len(later) > SWEEP_WORDS:
+                rule(f"INIT_VOLTAGE write to word {SWEEP_WORDS + 1} after it", at, later[SWEEP_WORDS][0],
+                     pix_cycles(SWEEP_QUEUE), SWEEP_QUEUE)
+            # A second INIT_VOLTAGE word waits in the FIFO for this sweep, so it
+            # must keep the same distance as a pixel.
+            follow = next((word for word in later if word[1] != "config"), None)
+            if follow is not None:
+                target = "pixel" if follow[1] == "pixel" else "INIT_VOLTAGE write"
+                rule(f"INIT_VOLTAGE write to the next {target}", at, follow[0],
+                     pix_cycles(SWEEP_CLEAR), SWEEP_CLEAR)
+
+
+# Expected beats
 
 def simulate(runs, model):
     beats = []
     cycle = 0
-    last_pixel = last_config = last_line_start = sweep_cycle = None
+    sweep_cycle = None
     sweep_words = 0
-    previous_pixel = False
     for count, de, vsync, data in runs:
         for _ in range(count):
-            pixel = bool(de and not vsync)
-            config = bool(de and vsync)
             if cycle < PREAMBLE and (de or not vsync):
                 raise CaseError(f"cycle {cycle}: the preamble must hold vsync high and de low")
-            if config:
-                if last_pixel is not None and cycle - last_pixel < MIN_GAP:
-                    raise CaseError(f"cycle {cycle}: configuration word {cycle - last_pixel} "
-                                    "cycles after a pixel")
-                last_config = cycle
-            if pixel:
-                if last_config is not None and cycle - last_config < MIN_GAP:
-                    raise CaseError(f"cycle {cycle}: pixel {cycle - last_config} "
-                                    "cycles after a configuration word")
-                if not previous_pixel:
-                    if last_line_start is not None and cycle - last_line_start < MIN_GAP:
-                        raise CaseError(f"cycle {cycle}: line period of {cycle - last_line_start} cycles")
-                    last_line_start = cycle
-                last_pixel = cycle
             if de and sweep_cycle is not None and cycle - sweep_cycle <= SWEEP_WAIT:
                 sweep_words += 1
                 if sweep_words > SWEEP_WORDS:
                     raise CaseError(f"cycle {cycle}: more than {SWEEP_WORDS} words during a state sweep")
-            previous_pixel = pixel
 
             sweeps = model.sweeps
             beat = model.step(de, vsync, data)
@@ -1015,6 +1088,7 @@ def generate(name, num_widths, directory):
     seed, build, check, summary = CASES[name]
     stream = build(random.Random(seed), num_widths)
     runs = stream.runs()
+    check_sender(name, runs)
     records = []
     model = cm.ComalModel(num_widths, trace=records.append)
     beats, cycles = simulate(runs, model)
