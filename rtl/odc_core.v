@@ -297,18 +297,18 @@ wire [31:0] state_1_b_q;
 wire [31:0] state_2_b_q;
 wire [63:0] position_q;
 
-wire        state_write_0_c13;
-wire        state_write_1_c13;
-wire        state_write_2_c13;
-wire [8:0]  state_address_0_c13;
-wire [8:0]  state_address_1_c13;
-wire [8:0]  state_address_2_c13;
-wire [31:0] state_data_0_c13;
-wire [31:0] state_data_1_c13;
-wire [31:0] state_data_2_c13;
-wire [31:0] state_mask_0_c13;
-wire [31:0] state_mask_1_c13;
-wire [31:0] state_mask_2_c13;
+wire        state_write_0_c15;
+wire        state_write_1_c15;
+wire        state_write_2_c15;
+wire [8:0]  state_address_0_c15;
+wire [8:0]  state_address_1_c15;
+wire [8:0]  state_address_2_c15;
+wire [31:0] state_data_0_c15;
+wire [31:0] state_data_1_c15;
+wire [31:0] state_data_2_c15;
+wire [31:0] state_mask_0_c15;
+wire [31:0] state_mask_1_c15;
+wire [31:0] state_mask_2_c15;
 
 odc_sram_sp512x16 u_gamma_0 (
     .clk             (clk),
@@ -385,10 +385,10 @@ odc_sram_tp512x32 u_state_0 (
     .bist_enable       (bist_mode),
     .read_enable       (state_read_c1),
     .read_address      (state_address_c1),
-    .write_enable      (state_write_0_c13),
-    .write_address     (state_address_0_c13),
-    .write_data        (state_data_0_c13),
-    .write_mask        (state_mask_0_c13),
+    .write_enable      (state_write_0_c15),
+    .write_address     (state_address_0_c15),
+    .write_data        (state_data_0_c15),
+    .write_mask        (state_mask_0_c15),
     .a_bist_men        (a_bist_men),
     .a_bist_wen        (a_bist_wen),
     .a_bist_ren        (a_bist_ren),
@@ -411,10 +411,10 @@ odc_sram_tp512x32 u_state_1 (
     .bist_enable       (bist_mode),
     .read_enable       (state_read_c1),
     .read_address      (state_address_c1),
-    .write_enable      (state_write_1_c13),
-    .write_address     (state_address_1_c13),
-    .write_data        (state_data_1_c13),
-    .write_mask        (state_mask_1_c13),
+    .write_enable      (state_write_1_c15),
+    .write_address     (state_address_1_c15),
+    .write_data        (state_data_1_c15),
+    .write_mask        (state_mask_1_c15),
     .a_bist_men        (a_bist_men),
     .a_bist_wen        (a_bist_wen),
     .a_bist_ren        (a_bist_ren),
@@ -437,10 +437,10 @@ odc_sram_tp512x32 u_state_2 (
     .bist_enable       (bist_mode),
     .read_enable       (state_read_c1),
     .read_address      (state_address_c1),
-    .write_enable      (state_write_2_c13),
-    .write_address     (state_address_2_c13),
-    .write_data        (state_data_2_c13),
-    .write_mask        (state_mask_2_c13),
+    .write_enable      (state_write_2_c15),
+    .write_address     (state_address_2_c15),
+    .write_data        (state_data_2_c15),
+    .write_mask        (state_mask_2_c15),
     .a_bist_men        (a_bist_men),
     .a_bist_wen        (a_bist_wen),
     .a_bist_ren        (a_bist_ren),
@@ -458,33 +458,33 @@ odc_sram_tp512x32 u_state_2 (
 );
 
 // Coefficients
-wire [3*NUM_WIDTHS*16-1:0] settle_fraction_c8;
-wire [3*NUM_WIDTHS*16-1:0] gain_c8;
-wire [3*NUM_WIDTHS-1:0]    unreachable_c8;
+wire [3*NUM_WIDTHS*16-1:0] settle_fraction_c10;
+wire [3*NUM_WIDTHS*16-1:0] gain_c10;
+wire [3*NUM_WIDTHS-1:0]    unreachable_c10;
 
 odc_coeff_unit #(
     .NUM_WIDTHS (NUM_WIDTHS)
 ) u_coeff (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .test_enable        (test_enable),
-    .valid_c3           (valid_c3),
-    .odd_c3             (column_c3[0]),
-    .rate_multiplier_c3 (rate_multiplier_c3),
-    .position_q         (position_q),
-    .width_time         (width_time),
-    .settle_fraction_c8 (settle_fraction_c8),
-    .gain_c8            (gain_c8),
-    .unreachable_c8     (unreachable_c8)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .test_enable         (test_enable),
+    .valid_c3            (valid_c3),
+    .odd_c3              (column_c3[0]),
+    .rate_multiplier_c3  (rate_multiplier_c3),
+    .position_q          (position_q),
+    .width_time          (width_time),
+    .settle_fraction_c10 (settle_fraction_c10),
+    .gain_c10            (gain_c10),
+    .unreachable_c10     (unreachable_c10)
 );
 
 // Lanes
 localparam SLICE = NUM_WIDTHS * 16;
 
-wire [14:0] lane_word_0_c11;
-wire [14:0] lane_word_1_c11;
-wire [14:0] lane_word_2_c11;
-wire [2:0]  lane_word_valid_c11;
+wire [14:0] lane_word_0_c13;
+wire [14:0] lane_word_1_c13;
+wire [14:0] lane_word_2_c13;
+wire [2:0]  lane_word_valid_c13;
 wire [2:0]  lane_busy;
 
 odc_lane #(
@@ -499,18 +499,18 @@ odc_lane #(
     .fill_voltage_c3     (fill_voltage_c3),
     .gamma_q             (gamma_0_q),
     .state_q             (state_0_q),
-    .settle_fraction_c8  (settle_fraction_c8[0*SLICE +: SLICE]),
-    .gain_c8             (gain_c8[0*SLICE +: SLICE]),
-    .unreachable_c8      (unreachable_c8[0*NUM_WIDTHS +: NUM_WIDTHS]),
+    .settle_fraction_c10 (settle_fraction_c10[0*SLICE +: SLICE]),
+    .gain_c10            (gain_c10[0*SLICE +: SLICE]),
+    .unreachable_c10     (unreachable_c10[0*NUM_WIDTHS +: NUM_WIDTHS]),
     .sweep_write         (sweeping),
     .sweep_address       (sweep_address),
     .sweep_voltage       (init_voltage),
-    .lane_word_c11       (lane_word_0_c11),
-    .lane_word_valid_c11 (lane_word_valid_c11[0]),
-    .state_write_c13     (state_write_0_c13),
-    .state_address_c13   (state_address_0_c13),
-    .state_data_c13      (state_data_0_c13),
-    .state_mask_c13      (state_mask_0_c13),
+    .lane_word_c13       (lane_word_0_c13),
+    .lane_word_valid_c13 (lane_word_valid_c13[0]),
+    .state_write_c15     (state_write_0_c15),
+    .state_address_c15   (state_address_0_c15),
+    .state_data_c15      (state_data_0_c15),
+    .state_mask_c15      (state_mask_0_c15),
     .busy                (lane_busy[0])
 );
 
@@ -526,18 +526,18 @@ odc_lane #(
     .fill_voltage_c3     (fill_voltage_c3),
     .gamma_q             (gamma_1_q),
     .state_q             (state_1_q),
-    .settle_fraction_c8  (settle_fraction_c8[1*SLICE +: SLICE]),
-    .gain_c8             (gain_c8[1*SLICE +: SLICE]),
-    .unreachable_c8      (unreachable_c8[1*NUM_WIDTHS +: NUM_WIDTHS]),
+    .settle_fraction_c10 (settle_fraction_c10[1*SLICE +: SLICE]),
+    .gain_c10            (gain_c10[1*SLICE +: SLICE]),
+    .unreachable_c10     (unreachable_c10[1*NUM_WIDTHS +: NUM_WIDTHS]),
     .sweep_write         (sweeping),
     .sweep_address       (sweep_address),
     .sweep_voltage       (init_voltage),
-    .lane_word_c11       (lane_word_1_c11),
-    .lane_word_valid_c11 (lane_word_valid_c11[1]),
-    .state_write_c13     (state_write_1_c13),
-    .state_address_c13   (state_address_1_c13),
-    .state_data_c13      (state_data_1_c13),
-    .state_mask_c13      (state_mask_1_c13),
+    .lane_word_c13       (lane_word_1_c13),
+    .lane_word_valid_c13 (lane_word_valid_c13[1]),
+    .state_write_c15     (state_write_1_c15),
+    .state_address_c15   (state_address_1_c15),
+    .state_data_c15      (state_data_1_c15),
+    .state_mask_c15      (state_mask_1_c15),
     .busy                (lane_busy[1])
 );
 
@@ -553,24 +553,24 @@ odc_lane #(
     .fill_voltage_c3     (fill_voltage_c3),
     .gamma_q             (gamma_2_q),
     .state_q             (state_2_q),
-    .settle_fraction_c8  (settle_fraction_c8[2*SLICE +: SLICE]),
-    .gain_c8             (gain_c8[2*SLICE +: SLICE]),
-    .unreachable_c8      (unreachable_c8[2*NUM_WIDTHS +: NUM_WIDTHS]),
+    .settle_fraction_c10 (settle_fraction_c10[2*SLICE +: SLICE]),
+    .gain_c10            (gain_c10[2*SLICE +: SLICE]),
+    .unreachable_c10     (unreachable_c10[2*NUM_WIDTHS +: NUM_WIDTHS]),
     .sweep_write         (sweeping),
     .sweep_address       (sweep_address),
     .sweep_voltage       (init_voltage),
-    .lane_word_c11       (lane_word_2_c11),
-    .lane_word_valid_c11 (lane_word_valid_c11[2]),
-    .state_write_c13     (state_write_2_c13),
-    .state_address_c13   (state_address_2_c13),
-    .state_data_c13      (state_data_2_c13),
-    .state_mask_c13      (state_mask_2_c13),
+    .lane_word_c13       (lane_word_2_c13),
+    .lane_word_valid_c13 (lane_word_valid_c13[2]),
+    .state_write_c15     (state_write_2_c15),
+    .state_address_c15   (state_address_2_c15),
+    .state_data_c15      (state_data_2_c15),
+    .state_mask_c15      (state_mask_2_c15),
     .busy                (lane_busy[2])
 );
 
-// C12: output FIFO write
-assign out_write = (&lane_word_valid_c11) && out_ready && !out_full;
-assign out_word = {lane_word_2_c11, lane_word_1_c11, lane_word_0_c11};
+// C14: output FIFO write
+assign out_write = (&lane_word_valid_c13) && out_ready && !out_full;
+assign out_word = {lane_word_2_c13, lane_word_1_c13, lane_word_0_c13};
 
 // State sweep
 wire in_flight = valid_c1 || valid_c2 || valid_c3 || (|fill_c1) || (|fill_c2) || (|fill_c3);

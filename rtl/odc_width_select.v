@@ -1,4 +1,4 @@
-// Width choice of stage C11
+// Width choice of stage C13
 `timescale 1ns / 1ps
 
 module odc_width_select #(
