@@ -344,11 +344,11 @@ register, and every SRAM output goes into a register with no logic between.
        row band's rate multiplier ``m_band`` registered
    * - C4
      - partial products of both records' rates with ``m_band[11:6]`` and
-       ``m_band[5:0]``; the pixel's delay ``d`` and the effective times ``t_w``;
-       in each lane the pixel's half of the state word and
-       ``diff = V_t - V_prev``
+       ``m_band[5:0]``, and both records' effective times ``t_w``; in each lane
+       the pixel's half of the state word and ``diff = V_t - V_prev``
    * - C5
-     - rate sums, saturation and the pixel's record select, giving ``r``
+     - rate sums and saturation, then the pixel's record select, giving ``r``
+       and ``t_w``
    * - C6
      - exponent partial products ``t_w * r[15:8]`` and ``t_w * r[7:0]``
    * - C7

@@ -40,7 +40,8 @@ module odc_coeff_unit #(
   reg [21:0]              odd_rate_high_c4;
   reg [21:0]              odd_rate_low_c4;
   reg                     odd_c4;
-  reg [NUM_WIDTHS*16-1:0] time_c4;
+  reg [NUM_WIDTHS*16-1:0] even_time_c4;
+  reg [NUM_WIDTHS*16-1:0] odd_time_c4;
   reg [15:0]              rate_c5;
   reg [NUM_WIDTHS*16-1:0] time_c5;
   reg [NUM_WIDTHS*24-1:0] exponent_high_c6;
@@ -89,15 +90,19 @@ module odc_coeff_unit #(
   wire [21:0] odd_rate_high = position_q[63:48] * multiplier_high;
   wire [21:0] odd_rate_low = position_q[63:48] * multiplier_low;
 
-  // C4: record delay and effective times
-  wire [15:0] delay = odd_c3 ? position_q[47:32] : position_q[15:0];
-  wire [NUM_WIDTHS*16-1:0] time_effective;
+  // C4: effective times of both records
+  // The record select waits for C5 here too, because the select ahead of the
+  // subtraction left C4 with 0.13 ns at the slow corner after the trees.
+  wire [NUM_WIDTHS*16-1:0] even_time;
+  wire [NUM_WIDTHS*16-1:0] odd_time;
 
   genvar g;
   generate
     for (g = 0; g < NUM_WIDTHS; g = g + 1) begin : g_time
-      wire [16:0] remaining = {1'b0, width_time[g*16 +: 16]} - {1'b0, delay};
-      assign time_effective[g*16 +: 16] = remaining[16] ? 16'd0 : remaining[15:0];
+      wire [16:0] even_remaining = {1'b0, width_time[g*16 +: 16]} - {1'b0, position_q[15:0]};
+      wire [16:0] odd_remaining = {1'b0, width_time[g*16 +: 16]} - {1'b0, position_q[47:32]};
+      assign even_time[g*16 +: 16] = even_remaining[16] ? 16'd0 : even_remaining[15:0];
+      assign odd_time[g*16 +: 16] = odd_remaining[16] ? 16'd0 : odd_remaining[15:0];
     end
   endgenerate
 
@@ -226,7 +231,8 @@ module odc_coeff_unit #(
       odd_rate_high_c4 <= 22'd0;
       odd_rate_low_c4 <= 22'd0;
       odd_c4 <= 1'b0;
-      time_c4 <= {NUM_WIDTHS*16{1'b0}};
+      even_time_c4 <= {NUM_WIDTHS*16{1'b0}};
+      odd_time_c4 <= {NUM_WIDTHS*16{1'b0}};
       rate_c5 <= 16'd0;
       time_c5 <= {NUM_WIDTHS*16{1'b0}};
       exponent_high_c6 <= {NUM_WIDTHS*24{1'b0}};
@@ -249,10 +255,11 @@ module odc_coeff_unit #(
       odd_rate_high_c4 <= odd_rate_high;
       odd_rate_low_c4 <= odd_rate_low;
       odd_c4 <= odd_c3;
-      time_c4 <= time_effective;
+      even_time_c4 <= even_time;
+      odd_time_c4 <= odd_time;
 
       rate_c5 <= rate_scaled;
-      time_c5 <= time_c4;
+      time_c5 <= odd_c4 ? odd_time_c4 : even_time_c4;
 
       exponent_high_c6 <= exponent_high;
       exponent_low_c6 <= exponent_low;
