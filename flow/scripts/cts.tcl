@@ -101,11 +101,11 @@ report_clock_skew -hold >> $reports/5_cts_skew.rpt
 report_clock_latency > $reports/5_cts_latency.rpt
 
 # Timing repair
-# Setup first, with margin for the loss seen at global route. Hold then buffers
-# at the fast corner without giving the setup gain back. With both corners in
-# one session the forwarded clock's latency mixes them, so the output bus is
-# repaired alone at the fast corner in the next step.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# Setup first, to the sign-off target of +0.40 ns plus the loss seen at global
+# route. Hold then buffers at the fast corner without giving the setup gain
+# back. With both corners in one session the forwarded clock's latency mixes
+# them, so the output bus is handled alone in the next step.
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -verbose
 

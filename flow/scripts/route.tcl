@@ -68,7 +68,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# The margin is the sign-off target of +0.40 ns and a little more, since the
+# extracted slack came out within about 0.1 ns of this estimate in release 1.0.
+repair_timing -setup -setup_margin 0.45 -repair_tns 100 -verbose
 
 # Removing a chain leaves nets whose global routes no longer join, so the
 # estimate falls back to placement while the router rejoins them.
