@@ -71,7 +71,7 @@ size: $(BUILD)/1_synth.odb
 STAGE_COMMON := $(COMMON) flow/scripts/corners.tcl flow/scripts/clock_report.tcl $(SDC)
 
 $(STAMPS)/cts: FORCE
-	@tools/stamp.sh $@ flow/scripts/cts.tcl flow/scripts/output_hold.tcl flow/scripts/test_hold.tcl $(STAGE_COMMON)
+	@tools/stamp.sh $@ flow/scripts/cts.tcl flow/scripts/clock_pads.tcl flow/scripts/output_window.tcl flow/scripts/test_hold.tcl $(STAGE_COMMON)
 
 $(STAMPS)/route: FORCE
 	@tools/stamp.sh $@ flow/scripts/route.tcl flow/scripts/test_hold.tcl flow/scripts/detail_route.tcl $(STAGE_COMMON)
@@ -82,12 +82,28 @@ $(STAMPS)/eco: FORCE
 $(STAMPS)/final: FORCE
 	@tools/stamp.sh $@ flow/scripts/final.tcl flow/scripts/sram_loads.tcl $(STAGE_COMMON)
 
+# The out_clk_fwd leaf delay is measured at each corner in a session of its
+# own, because with several corners loaded the forwarded clock's latency mixes
+# them. The window is read again in every mode once the test modes are repaired.
+WINDOW_MODES := func scan bist
+WINDOW_CORNERS := slow typ fast
+
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/5_1_cts.log
-	$(OPENROAD) flow/scripts/output_hold.tcl 2>&1 | tee $(BUILD)/5_2_output_hold.log
+	for corner in $(WINDOW_CORNERS); do \
+		STEP=measure CORNER=$$corner $(OPENROAD) flow/scripts/output_window.tcl 2>&1 \
+			| tee $(BUILD)/5_2_window_measure_$$corner.log; \
+	done
+	STEP=insert $(OPENROAD) flow/scripts/output_window.tcl 2>&1 | tee $(BUILD)/5_2_window_insert.log
 	MODE=bist $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_bist_hold.log
 	MODE=scan $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_scan_hold.log
+	failed=""; \
+	for mode in $(WINDOW_MODES); do for corner in $(WINDOW_CORNERS); do \
+		STEP=report MODE=$$mode CORNER=$$corner $(OPENROAD) flow/scripts/output_window.tcl 2>&1 \
+			| tee $(BUILD)/5_4_window_$${mode}_$$corner.log || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "output window failed:$$failed" >&2; exit 1; fi
 
 # Global route with repair in every mode, then detailed routing on eight
 # threads, which is most of the run time.

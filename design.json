@@ -5,6 +5,7 @@
     "rtl/odc_reset_sync.v",
     "rtl/odc_clock_gate.v",
     "rtl/odc_clock_mux.v",
+    "rtl/odc_clock_invert.v",
     "rtl/odc_async_fifo.v",
     "rtl/odc_pixel_input.v",
     "rtl/odc_output_if.v",

@@ -55,14 +55,19 @@ def pad_port(inst):
 
 
 def tree(inst, pin):
-    """Clock tree of a clock pin, named by the root above its buffers and clock gates."""
+    """Clock tree of a clock pin, named by the root above its buffers and clock gates,
+    with _falling added behind an odd number of inverters."""
     cell = inst.getName()
     net = input_net(inst, pin)
+    inverted = False
     for _ in range(64):
         root = driver(net)
         inst = root.getInst()
-        if not CLOCK_PASSING.match(inst.getMaster().getName()):
-            return TREES.get(inst.getName(), inst.getName())
+        master = inst.getMaster().getName()
+        if not CLOCK_PASSING.match(master):
+            name = TREES.get(inst.getName(), inst.getName())
+            return f"{name}_falling" if inverted else name
+        inverted ^= master.startswith("sg13g2_inv")
         net = input_net(inst, "CLK" if inst.findITerm("CLK") else "A")
     raise TraceError(f"clock of {cell} has no root within 64 cells")
 

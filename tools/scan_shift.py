@@ -36,10 +36,12 @@ options.work.mkdir(parents=True, exist_ok=True)
 if not options.chains.is_file():
     fail(f"no chain record {options.chains}")
 lengths = [0] * CHAINS
+falling = 0
 for line in options.chains.read_text().splitlines()[1:]:
     chain, _, _, tree = line.split("\t")
     if tree != "lockup":
         lengths[int(chain)] += 1
+    falling += tree.endswith("_falling")
 if min(lengths) == 0:
     fail(f"the chain record lists an empty chain: {lengths}")
 
@@ -130,4 +132,5 @@ if verdicts and verdicts[-1].startswith("FAIL"):
     sys.exit(1)
 if sim.returncode != 0 or verdicts != ["PASS"] or len(summaries) != CHAINS:
     fail(f"the bench ended without a verdict:\n{log[-2000:]}")
-print(f"scan shift: PASS, {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {options.bits} bits each")
+print(f"scan shift: PASS, {CHAINS} chains of {min(lengths)} to {max(lengths)} flops ({falling} on the falling edge), "
+      f"{options.bits} bits each")

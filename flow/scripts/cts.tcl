@@ -17,6 +17,9 @@ set fwd_pad [$block findInst u_pad_out_clk_fwd]
 set fwd_input [$fwd_pad findITerm c2p]
 $fwd_input disconnect
 
+# Clock pad buffers
+source flow/scripts/clock_pads.tcl
+
 # Trees
 # Liberty limits every cell to a fanout of 8, clock buffers too, so leaf
 # clusters hold 8 sinks at most and long trunks are rebuffered every 100 um.
@@ -34,7 +37,9 @@ foreach inst [$block getInsts] {
 }
 
 # The pad gets a leaf buffer of its own, on the same parent net as the leaf
-# nearest to it, so the forwarded clock keeps the output registers' latency.
+# nearest to it, so the forwarded clock starts at the latency of the out_clk
+# leaves. The output window stage then delays this leaf to centre the bus,
+# which the beat registers launch on the falling edge.
 proc tree_leaves {root} {
     set leaves {}
     set queue [list $root]
@@ -104,10 +109,13 @@ report_clock_latency > $reports/5_cts_latency.rpt
 # Setup first, to the sign-off target of +0.40 ns plus the loss seen at global
 # route. Hold then buffers at the fast corner without giving the setup gain
 # back. With both corners in one session the forwarded clock's latency mixes
-# them, so the output bus is handled alone in the next step.
+# them, so the output paths are held here and their window is set in the next
+# stage, one corner a session.
+set output_paths [hold_output_paths]
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 -verbose
+release_output_paths $output_paths
 
 # Legalization
 detailed_placement

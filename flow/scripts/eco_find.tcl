@@ -20,17 +20,16 @@ set block [ord::get_db_block]
 set misses [open $reports/${stage}_misses_${mode}_$corner.txt w]
 
 # Hold
-# An endpoint within 20 ps of a hold miss is listed with its slack. An output
-# port is listed by its pad's input pin, where a delay would go.
+# An endpoint within 20 ps of a hold miss is listed with its slack. Output
+# ports are left out, because the bus takes no delay cell and its window is
+# set by the out_clk_fwd leaf delay after the trees. They are printed here for
+# the record.
 foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.02] {
     set pin [get_property $end endpoint]
     set name [get_full_name $pin]
     if {[get_property $pin is_port]} {
-        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-            if {[[[$iterm getInst] getMaster] isPad]} {
-                set name [[$iterm getInst] getName]/c2p
-            }
-        }
+        puts [format "output hold %s %.4f, not mended" $name [get_property $end slack]]
+        continue
     }
     puts $misses [format "hold %s %.4f" $name [get_property $end slack]]
 }

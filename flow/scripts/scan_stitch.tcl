@@ -7,19 +7,29 @@ set scan_chain_count 8
 # Clock trees
 # A register belongs to the root above its clock net, through buffers,
 # inverters and clock gates. The root muxes start the pixel and output trees.
+# A register behind an odd number of inverters samples on the falling edge and
+# belongs to the root's falling group, such as out_falling for the beat
+# registers.
 set ::scan_root([[[$scan_block findInst u_pad_core_clk] findITerm p2c] getNet]) core
 set ::scan_root([[[$scan_block findInst u_pix_clock_mux.u_mux] findITerm X] getNet]) pix
 set ::scan_root([[[$scan_block findInst u_out_clock_mux.u_mux] findITerm X] getNet]) out
 
 proc scan_tree {inst} {
     set net [[$inst findITerm CLK] getNet]
+    set inverted 0
     for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
         if {[info exists ::scan_root($net)]} {
+            if {$inverted} {
+                return $::scan_root($net)_falling
+            }
             return $::scan_root($net)
         }
         set driver [$net getFirstOutput]
         if {$driver == "NULL" || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$driver getInst] getMaster] getName]]} {
             break
+        }
+        if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
         }
         set input [[$driver getInst] findITerm CLK]
         if {$input == "NULL"} {
@@ -70,20 +80,27 @@ proc scan_output_net {inst pin} {
 }
 
 # Scan flops, sorted along the curve within each tree
+# Every chain passes the trees in this order, with a lockup latch at each
+# change, so a falling-edge flop never follows a rising-edge one directly.
+set scan_trees {pix core out out_falling}
 set die [$scan_block getDieArea]
 set die_width [expr {max([$die dx], [$die dy])}]
-foreach tree {pix core out} {
+foreach tree $scan_trees {
     set scan_sorted($tree) {}
 }
 foreach inst [$scan_block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] == "NULL"} {
         continue
     }
+    set tree [scan_tree $inst]
+    if {$tree ni $scan_trees} {
+        error "register [$inst getName] is on the $tree group, which no chain takes"
+    }
     lassign [scan_center $inst] x y
     set key [scan_hilbert [expr {int(1023.0 * $x / $die_width)}] [expr {int(1023.0 * $y / $die_width)}]]
-    lappend scan_sorted([scan_tree $inst]) [list $key $inst]
+    lappend scan_sorted($tree) [list $key $inst]
 }
-foreach tree {pix core out} {
+foreach tree $scan_trees {
     set scan_sorted($tree) [lmap entry [lsort -integer -index 0 $scan_sorted($tree)] {lindex $entry 1}]
     puts "Scan flops on the $tree tree: [llength $scan_sorted($tree)]"
 }
@@ -110,52 +127,58 @@ proc scan_driving_flop {iterm} {
 
 # Chain ends
 # Each chain ends on the out_data register of its own bit, or else on the
-# output-tree flop nearest its scan-out mux. The scan-out path then has the
-# length of the functional one, and the pad leaves no room to exceed that.
-set scan_out_count [llength $scan_sorted(out)]
-set scan_total [expr {[llength $scan_sorted(pix)] + [llength $scan_sorted(core)] + $scan_out_count}]
+# falling-edge flop nearest its scan-out mux. The scan outputs then leave on
+# the falling edge like the functional bus and keep its window against
+# out_clk_fwd, whose pad leaf is delayed for that window.
+set scan_end_count [llength $scan_sorted(out_falling)]
+set scan_total 0
+foreach tree $scan_trees {
+    incr scan_total [llength $scan_sorted($tree)]
+}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set mux [$scan_block findInst u_scan_out_mux_$chain]
     if {$mux == "NULL"} {
         error "no scan-out mux u_scan_out_mux_$chain"
     }
-    set functional [lsearch -exact $scan_sorted(out) [scan_driving_flop [$mux findITerm A0]]]
+    set functional [lsearch -exact $scan_sorted(out_falling) [scan_driving_flop [$mux findITerm A0]]]
     if {$functional >= 0} {
-        set chain_end($chain) [lindex $scan_sorted(out) $functional]
-        set scan_sorted(out) [lreplace $scan_sorted(out) $functional $functional]
+        set chain_end($chain) [lindex $scan_sorted(out_falling) $functional]
+        set scan_sorted(out_falling) [lreplace $scan_sorted(out_falling) $functional $functional]
         continue
     }
     set target [scan_center $mux]
     set best -1
     set best_distance 0
-    for {set index 0} {$index < [llength $scan_sorted(out)]} {incr index} {
-        set distance [scan_distance $target [scan_center [lindex $scan_sorted(out) $index]]]
+    for {set index 0} {$index < [llength $scan_sorted(out_falling)]} {incr index} {
+        set distance [scan_distance $target [scan_center [lindex $scan_sorted(out_falling) $index]]]
         if {$best < 0 || $distance < $best_distance} {
             set best $index
             set best_distance $distance
         }
     }
     if {$best < 0} {
-        error "too few flops on the output tree to end $scan_chain_count chains"
+        error "too few falling-edge flops on the output tree to end $scan_chain_count chains"
     }
-    set chain_end($chain) [lindex $scan_sorted(out) $best]
-    set scan_sorted(out) [lreplace $scan_sorted(out) $best $best]
+    set chain_end($chain) [lindex $scan_sorted(out_falling) $best]
+    set scan_sorted(out_falling) [lreplace $scan_sorted(out_falling) $best $best]
 }
 
 # Chain lengths
-# Every chain takes an equal share of each tree, pixel flops first and output
-# flops last, so each chain changes trees exactly twice.
-foreach tree {pix core out} {
+# Every chain takes an equal share of each tree, pixel flops first and the
+# falling-edge output flops last, so each chain changes trees three times.
+foreach tree $scan_trees {
     set taken($tree) 0
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set length [expr {$scan_total / $scan_chain_count + ($chain < $scan_total % $scan_chain_count)}]
-    set count [llength $scan_sorted(pix)]
-    set share(pix) [expr {$count / $scan_chain_count + ($chain < $count % $scan_chain_count)}]
-    set share(out) [expr {$scan_out_count / $scan_chain_count + ($chain < $scan_out_count % $scan_chain_count)}]
-    set share(core) [expr {$length - $share(pix) - $share(out)}]
-    incr share(out) -1
-    foreach tree {pix core out} {
+    foreach tree {pix out} {
+        set count [llength $scan_sorted($tree)]
+        set share($tree) [expr {$count / $scan_chain_count + ($chain < $count % $scan_chain_count)}]
+    }
+    set share(out_falling) [expr {$scan_end_count / $scan_chain_count + ($chain < $scan_end_count % $scan_chain_count)}]
+    set share(core) [expr {$length - $share(pix) - $share(out) - $share(out_falling)}]
+    incr share(out_falling) -1
+    foreach tree $scan_trees {
         set segment($chain,$tree) [lrange $scan_sorted($tree) $taken($tree) [expr {$taken($tree) + $share($tree) - 1}]]
         incr taken($tree) $share($tree)
     }
@@ -179,13 +202,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set end [scan_center $chain_end($chain)]
 
     # Each segment runs in the direction that starts nearest the last flop, and
-    # the output segment in the one that also ends nearest the chain end.
+    # the falling-edge segment in the one that also ends nearest the chain end.
     set order {}
-    foreach tree {pix core out} {
+    foreach tree $scan_trees {
         set flops $segment($chain,$tree)
         if {[llength $flops] == 0} {
-            if {$tree eq "out"} {
-                lappend order [list $chain_end($chain) out]
+            if {$tree eq "out_falling"} {
+                lappend order [list $chain_end($chain) out_falling]
             }
             continue
         }
@@ -193,14 +216,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set last [scan_center [lindex $flops end]]
         set forward [scan_distance $here $first]
         set backward [scan_distance $here $last]
-        if {$tree eq "out"} {
+        if {$tree eq "out_falling"} {
             incr forward [scan_distance $last $end]
             incr backward [scan_distance $first $end]
         }
         if {$backward < $forward} {
             set flops [lreverse $flops]
         }
-        if {$tree eq "out"} {
+        if {$tree eq "out_falling"} {
             lappend flops $chain_end($chain)
         }
         foreach inst $flops {
@@ -218,6 +241,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lassign $entry inst tree
         # A latch that opens on the low phase of the launching clock holds the
         # bit for half a period, so skew between two trees cannot race it.
+        # Into the falling-edge group the same latch also keeps the bit from
+        # before the last rising edge until the falling flop samples it.
+        # Without it that flop would take the bit its predecessor has just
+        # taken, and the chain would lose one.
         if {$previous_inst != "NULL" && $tree ne $previous_tree} {
             set name scan_lockup_${chain}_$lockups
             set latch [odb::dbInst_create $scan_block $latch_master $name]

@@ -53,6 +53,9 @@ if {$scan_en_free} {
 }
 
 # Output bus
+# The beat registers launch on the falling edge of out_clk, and the receiver
+# captures on the next rising edge of out_clk_fwd, whose pad leaf is delayed
+# to centre the bus in this window.
 set output_bus [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk_fwd -max 4.5 $output_bus
 set_output_delay -clock out_clk_fwd -min -1.0 $output_bus

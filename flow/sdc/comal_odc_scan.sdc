@@ -59,8 +59,9 @@ set other_outputs [get_ports $other_out_names]
 set_max_delay 8.333 -ignore_clock_latency -from $other_inputs
 set_false_path -hold -from $other_inputs
 # The other outputs switch with the chains' flops and keep the bus budget
-# against the forwarded clock. A bound by the core period alone would not hold
-# the functional mode's hold delay ahead of every pad.
+# against the forwarded clock. The chains end on the falling-edge beat
+# registers, so the scan outputs and the rest of the bus share the functional
+# window.
 set_output_delay -clock out_clk_fwd -max 4.5 $other_outputs
 set_output_delay -clock out_clk_fwd -min -1.0 $other_outputs
 

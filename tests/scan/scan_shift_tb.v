@@ -6,6 +6,8 @@ module scan_shift_tb;
     localparam CHAINS = 8;
     localparam PERIOD = 50.0;
     localparam MAX_CYCLES = 4096;
+    localparam APPLY = 5.0;
+    localparam STROBE = 1.0;
 
     reg  [23:0] pix_data = 24'd0;
     reg         pix_de = 1'b0;
@@ -74,15 +76,24 @@ module scan_shift_tb;
     end
 
     // Shift
-    // The pattern changes while core_clk is low, and the chain outputs are read
-    // just before. A bit sent in cycle c must leave chain i in cycle c + length.
+    // As on the tester, each pattern bit is applied 5 ns after a rising edge of
+    // core_clk and the chain outputs are read 1 ns before the next one. The
+    // chain ends sample on the falling edge, so a read there would race them.
+    // A bit sent in cycle c must leave chain i in cycle c + length.
     always #(PERIOD / 2) core_clk = ~core_clk;
 
     initial begin
         #(PERIOD / 4) rst_n = 1'b1;
-        #(PERIOD * 3 / 4);
+        @(posedge core_clk);
+        #(APPLY);
         failed = 0;
         for (cycle = 0; cycle < longest + pattern_bits; cycle = cycle + 1) begin
+            for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+                sent[cycle][chain] = lfsr[chain][0];
+                lfsr[chain] = {1'b0, lfsr[chain][15:1]} ^ (lfsr[chain][0] ? 16'hb400 : 16'h0000);
+            end
+            pix_data[7:0] = sent[cycle];
+            #(PERIOD - APPLY - STROBE);
             seen = out_data[7:0];
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 if (cycle >= length[chain] && cycle < length[chain] + pattern_bits) begin
@@ -95,11 +106,8 @@ module scan_shift_tb;
                         wrong[chain] = wrong[chain] + 1;
                     end
                 end
-                sent[cycle][chain] = lfsr[chain][0];
-                lfsr[chain] = {1'b0, lfsr[chain][15:1]} ^ (lfsr[chain][0] ? 16'hb400 : 16'h0000);
             end
-            pix_data[7:0] = sent[cycle];
-            #(PERIOD);
+            #(STROBE + APPLY);
         end
 
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
