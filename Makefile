@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route eco final gds handoff bist-netlist all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route eco final gds handoff bist-netlist fill-timing all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -199,6 +199,10 @@ scan-check: $(BUILD)/4_place.odb
 bist-netlist: $(BUILD)/6_final.odb
 	tests/bist_netlist/run.sh $(BUILD)/6_final.v build/bist_netlist all
 
+# Slow-corner setup in every mode with the GDS fill extracted as grounded wires
+fill-timing: $(BUILD)/6_final.gds
+	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing
+
 # What CI runs on every landing
 ci: model-check four-state bench size place early check-floorplan scan-check
 
@@ -217,6 +221,7 @@ signoff: gds handoff
 	openroad -exit -no_init -python tools/check_spares.py $(FINAL).odb || failed="$$failed spares"; \
 	openroad -exit -no_init -python tools/check_decap.py $(FINAL).odb || failed="$$failed decap"; \
 	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \
+	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing || failed="$$failed fill-timing"; \
 	tests/bist_netlist/run.sh $(FINAL).v build/bist_netlist all || failed="$$failed bist"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"

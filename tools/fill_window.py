@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Metal fill of a window of the comal_odc GDS, and what it adds to the extracted net capacitance."""
+"""Metal fill of the comal_odc GDS or of a window of it, and what it adds to the extracted net capacitance."""
 
 import argparse
 import ast
@@ -45,9 +45,13 @@ def write_shapes(arguments):
     layout = kdb.Layout()
     layout.read(arguments.gds)
     top = layout.top_cell()
-    window = kdb.DBox(*parse_window(arguments.window)).to_itype(layout.dbu)
+    if arguments.window:
+        window = kdb.DBox(*parse_window(arguments.window)).to_itype(layout.dbu)
+    else:
+        window = top.bbox()
+    where = arguments.window or "the whole layout"
 
-    lines = ["# fill of {} touching {}, in um".format(arguments.gds, arguments.window)]
+    lines = ["# fill of {} touching {}, in um".format(arguments.gds, where)]
     print("{:10s} {:>7s} {:>9s} {:>8s}".format("layer", "shapes", "fill um2", "in window"))
     for name, number in layers.items():
         index = layout.find_layer(number, FILL_DATATYPE)
@@ -71,7 +75,7 @@ def write_shapes(arguments):
         print("{:10s} {:7d} {:9.0f} {:7.1f}%".format(name, count, area * layout.dbu ** 2, share))
     total = len(lines) - 1
     if total == 0:
-        fail("no fill shape in the window {}".format(arguments.window))
+        fail("no fill shape in {}".format(where))
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("{} fill shapes written to {}".format(total, arguments.out))
@@ -182,7 +186,7 @@ def main():
     shapes = commands.add_parser("shapes", help="write the metal fill shapes that touch a window")
     shapes.add_argument("--gds", default="build/release2/6_final.gds")
     shapes.add_argument("--fill-script", default="flow/scripts/gds_finish.py")
-    shapes.add_argument("--window", required=True, help="x_low,y_low,x_high,y_high in um")
+    shapes.add_argument("--window", help="x_low,y_low,x_high,y_high in um, the whole layout when left out")
     shapes.add_argument("--out", required=True)
     difference = commands.add_parser("compare", help="capacitance of the window's nets in two SPEFs")
     difference.add_argument("--nets", required=True, help="net table written by fill_window.tcl")

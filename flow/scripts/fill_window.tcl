@@ -1,4 +1,4 @@
-# Metal fill of a window of the routed comal_odc as grounded wires, its extraction and its timing
+# Metal fill of the routed comal_odc, or of a window of it, as grounded wires, its extraction and its timing
 
 # The scratch databases and SPEFs go to a folder of their own unless
 # COMAL_BUILD names another, never to the main build.
@@ -126,10 +126,18 @@ if {$step eq "extract"} {
 
     write_corner_spefs $build/$name
 } elseif {$step eq "timing"} {
-    # One corner alone in the session, as at sign-off
+    # One corner and one mode alone in the session, as at sign-off
     set corner slow
     if {[info exists ::env(CORNER)]} {
         set corner $::env(CORNER)
+    }
+    set mode func
+    if {[info exists ::env(MODE)]} {
+        set mode $::env(MODE)
+    }
+    set sdc flow/sdc/comal_odc_$mode.sdc
+    if {![file exists $sdc]} {
+        error "no SDC for mode $mode ($sdc)"
     }
     define_corners $corner
     foreach lib $corner_libs($corner) {
@@ -137,19 +145,23 @@ if {$step eq "extract"} {
     }
     read_db $layout
     set ::clock_tree_built 1
-    read_sdc flow/sdc/comal_odc_func.sdc
+    read_sdc $sdc
     read_spef -corner $corner $::env(SPEF)
     set block [ord::get_db_block]
 
     lassign [corner_slack $corner max] setup_worst setup_total
     lassign [corner_slack $corner min] hold_worst hold_total
-    puts [format "%s %s design setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $name $corner \
+    puts [format "%s %s %s design setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $name $mode $corner \
         $setup_worst $setup_total $hold_worst $hold_total]
     foreach delay {max min} {
         foreach timing_path [lrange [find_timing_paths -path_delay $delay -group_path_count 5 -sort_by_slack] 0 4] {
             puts [format "  %s %7.3f %s" $delay [get_property $timing_path slack] \
                 [get_full_name [get_property $timing_path endpoint]]]
         }
+    }
+    foreach {delay check} {max setup min hold} {
+        report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -fields {slew cap input_pins fanout} \
+            -digits 3 > $build/${name}_${mode}_${corner}_$check.rpt
     }
 
     # Paths through the window
@@ -199,7 +211,7 @@ if {$step eq "extract"} {
             puts [format "  %7.3f %s" [get_property $timing_path slack] \
                 [get_full_name [get_property $timing_path endpoint]]]
         }
-        report_checks -path_delay max -through $through -fields {slew cap input_pins nets} -digits 4 \
+        report_checks -path_delay max -through $through -fields {slew cap input_pins fanout} -digits 4 \
             > $build/${name}_window_setup.rpt
     }
 } else {

@@ -44,6 +44,8 @@ def def_box(corners):
 
 
 die = def_box(re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", def_text, re.M).groups())
+rows = [[int(value) for value in row]
+        for row in re.findall(r"^ROW \S+ CoreSite (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", def_text, re.M)]
 blockages = def_text.partition("\nBLOCKAGES ")[2].partition("\nEND BLOCKAGES")[0]
 keepout = pya.Region([def_box(box) for box in re.findall(r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages)])
 del def_text
@@ -176,15 +178,30 @@ metals = {
 # TopMetal2 fill keeps the 5 um that wide TopMetal2 lines ask of every
 # neighbour. The kit's 3.05 um between TopMetal fill shapes avoids the false
 # TM1Fil.b markers of exactly 3 um.
+#
+# Outside the core rows, Metal2 fill keeps 1 um from drawn Metal2. The output
+# bus runs there on short Metal2 wires to the pads, the nets that the fill
+# loads most. The core keeps 0.5 um, because 1 um there takes the 800 um
+# windows over the core under the 25% of M2Fil.h.
+if len(rows) < 2:
+    fail("the DEF has {} core rows".format(len(rows)))
+row_pitch = sorted({y for _, y, _, _ in rows})[1] - min(y for _, y, _, _ in rows)
+core = def_box([min(x for x, _, _, _ in rows), min(y for _, y, _, _ in rows),
+                max(x + count * step for x, _, count, step in rows), max(y for _, y, _, _ in rows) + row_pitch])
+periphery = pya.Region(die) - pya.Region(core)
+outside_core = {"Metal2": 1.0}
 for name, (number, to_metal, between, sizes) in metals.items():
     allowed = frame - bond_pads.sized(um(3))
     for cell, box in blocks:
         if not cell.bbox(layout.layer(number, 0)).empty():
             allowed -= pya.Region(box)
+    blocked = "(drawn + pins + nofill).sized({})".format(um(to_metal))
+    if name in outside_core:
+        blocked += " + ((drawn + pins) & periphery).sized({})".format(um(outside_core[name]))
     free = tiled(
-        "_output(out, (_tile & allowed) - (drawn + pins + nofill).sized({}) - trans.sized({}))".format(
-            um(to_metal), um(4.9 if number > 100 else 1.0)),
-        {"allowed": allowed, "drawn": (number, 0), "pins": (number, 2), "nofill": (number, 23), "trans": (26, 0)},
+        "_output(out, (_tile & allowed) - ({}) - trans.sized({}))".format(blocked, um(4.9 if number > 100 else 1.0)),
+        {"allowed": allowed, "periphery": periphery, "drawn": (number, 0), "pins": (number, 2), "nofill": (number, 23),
+         "trans": (26, 0)},
         pya.Region())
     for width, height in sizes:
         size = (um(width), um(height))
