@@ -296,11 +296,12 @@ The driver drives the column with ``16 * L + 8`` for the chosen width's time
 (see the specification, "The driver's definition of a beat").
 
 Data is launched on the falling edge of ``out_clk``. ``out_clk_fwd`` is
-``out_clk`` through a short delay and the same kind of output pad, in phase with
-``out_clk`` apart from that delay. The receiver samples on the rising edge of
+``out_clk`` through a leaf delay (about 1.9 ns at the fast corner to 4.3 ns at
+the slow one) and the same kind of output pad, in phase with ``out_clk`` apart
+from that delay. The receiver samples on the rising edge of
 ``out_clk_fwd`` that follows the launch, half a cycle later. With 10 pF on every
 pin, each bit is stable from 4.5 ns before to 1.0 ns after that edge (in
-``bist`` mode from 4.0 ns before to 1.0 ns after). ``out_data`` holds its last
+``bist`` mode from 3.7 ns before to 1.0 ns after). ``out_data`` holds its last
 value between beats. The beats of a line leave in pixel order.
 
 In ``bist`` mode ``out_data[0]`` is done, ``out_data[1]`` pass and

@@ -502,35 +502,39 @@ next rising edge pops. The receiver samples on the rising edge of
 cycle before the edge that takes it and one whole output cycle earlier than
 with a rising-edge register.
 
-The output window follows from the per-bit slacks. Let ``H`` be a bit's hold
-slack and ``S`` the sum of its setup and hold slack. Release 1.0 without its
-delay chains had the earliest change of every bit 0.31 to 0.38 ns ahead of the
-capture edge. The falling edge moves the change 5.0 ns later, so ``H`` is about
-3.6 ns at every corner, while ``S`` is about 2.3 ns at the slow corner and 3.1 ns
-at the fast one (run 9). Setup slack ``S - H`` would then be about -1.3 ns at
-the slow corner and -0.4 ns at the fast one. A delay ``D`` on the ``out_clk_fwd``
-leaf moves the capture edge later, so it gives setup ``S - H + D`` and hold
-``H - D``. A chain of delay cells is about 2.2 times slower at the slow corner
-than at the fast one, which helps here, because setup is shortest at the slow
-corner. With ``D`` about 1.0 ns fast and 2.2 ns slow the estimate gives a
-setup slack of 0.56 ns fast and 0.86 ns slow and a hold slack of 2.57 ns fast
-and 1.44 ns slow, against the target of at least 0.3 ns on every bit at every
-corner. The ``bist`` mode constrains ``D`` from above. Its forwarded clock
-runs at 8.333 ns, so the falling edge comes only 4.17 ns after the rising one,
-and the 1.0 ns hold at the slow corner leaves ``4.17 - 0.31 - D - 1.05 >= 0``,
-so ``D`` must stay below about 2.8 ns there. The flow sizes the leaf delay
-after the clock trees from each corner's measured slacks (each corner in a
-session of its own), choosing the chain that keeps the smallest of the four
-``func`` slacks largest while ``bist`` keeps its hold.
+The output window follows from the per-bit slacks. Without any leaf delay the
+falling-edge launch gives the worst bits a setup slack of -2.37, -1.71 and
+-1.29 ns and a hold slack of +4.73, +4.52 and +4.41 ns at the slow, typical and
+fast corners (the clock-tree stage of revision 1.1). The bus changes later than
+half a cycle after the capture edge because only the launch path sees the
+falling edge of the ``out_clk`` input pad, and with the 1.0 ns input transition
+that edge takes 1.38 ns at the slow corner against 0.32 ns for the rising one.
+A delay ``D`` on the ``out_clk_fwd`` leaf moves the capture edge later, so it
+adds about ``0.95 * D`` to setup and takes ``1.05 * D`` from hold (the 5% OCV).
+Centring the window would need about 3.65 ns at the slow corner and 2.9 ns at
+the fast one, a ratio of 1.26, while a chain of ``sg13g2_dlygate4sd3_1`` cells
+grows 2.33 times from the fast corner to the slow one (0.26 to 0.60 ns a cell).
+One chain therefore cannot centre every corner. The flow sizes it where the
+fast-corner setup and the slow-corner hold are equal. With six
+``sg13g2_dlygate4sd3_1``, one ``sg13g2_dlygate4sd2_1`` and two
+``sg13g2_dlygate4sd1_1`` (4.32 ns slow, 2.72 ns typical, 1.86 ns fast) both are
+about +0.36 ns, against the target of at least +0.3 ns on every bit at every
+corner. A ``sg13g2_buf_8`` after the chain drives the pad's 40 fF. The flow
+measures the window for each chain length after the clock trees, each corner
+in a session of its own, and inserts the best chain.
 
 In ``bist`` mode the tester reads the status levels on ``out_data[8:0]`` once
-done is high, and the beat registers keep the 1.0 ns hold to ``out_clk_fwd``.
-With the estimate above the latest change of a bit falls about 3.6 ns after the
-capture edge at the slow corner and 3.9 ns at the fast one, which leaves
-``8.333 - 3.9 - 0.25``, about 4.2 ns, for the receiver's setup. The
-constraints use a 4.0 ns receive setup in ``bist`` (2.0 ns in release 1.0).
-In ``scan`` mode the bus keeps the functional 4.5 ns and 1.0 ns against the
-forwarded clock.
+done is high, and the bus keeps the 1.0 ns hold to ``out_clk_fwd``. The clocks
+run at 8.333 ns, so the falling edge comes 0.83 ns earlier in the cycle than at
+10 ns. With the functional leaf delay, hold in ``bist`` is 0.83 ns less than in
+``func`` and setup gains ``1.67 - 0.83 + (4.5 - R)`` for a receive setup ``R``.
+The largest ``R`` in 0.1 ns steps that keeps 0.3 ns of setup slack at every
+corner is 3.7 ns (2.0 ns in release 1.0), and the constraints use it. The same
+leaf leaves the slow-corner hold in ``bist`` at about -0.47 ns, so ``bist``
+needs a shorter leaf than ``func``. This is open in revision 1.1 (see the
+README's status). In ``scan`` mode the bus keeps the functional 4.5 ns and
+1.0 ns against the forwarded clock, with about 20 ns of slack on each side at
+20 MHz.
 
 FIFOs
 -----
