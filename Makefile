@@ -195,9 +195,12 @@ check-floorplan: $(BUILD)/4_place.odb
 scan-check: $(BUILD)/4_place.odb
 	COMAL_BUILD=$(BUILD) python3 tools/scan_shift.py
 
-# Memory BIST on the routed netlist, clean and with a stuck-at bit in each SRAM
+# Memory BIST on the routed netlist, clean and with a stuck-at bit in each SRAM,
+# with flop delays alone and with the final layout's SDF at the slow and fast corners
 bist-netlist: $(BUILD)/6_final.odb
-	tests/bist_netlist/run.sh $(BUILD)/6_final.v build/bist_netlist all
+	tests/bist_netlist/run.sh --jobs 4 $(BUILD)/6_final.v build/bist_netlist all
+	tests/bist_netlist/run.sh --corner slow --jobs 4 $(BUILD)/6_final.v build/bist_netlist_slow all
+	tests/bist_netlist/run.sh --corner fast --jobs 4 $(BUILD)/6_final.v build/bist_netlist_fast all
 
 # Slow-corner setup in every mode with the GDS fill extracted as grounded wires
 fill-timing: $(BUILD)/6_final.gds
@@ -222,7 +225,9 @@ signoff: gds handoff
 	openroad -exit -no_init -python tools/check_decap.py $(FINAL).odb || failed="$$failed decap"; \
 	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing || failed="$$failed fill-timing"; \
-	tests/bist_netlist/run.sh $(FINAL).v build/bist_netlist all || failed="$$failed bist"; \
+	tests/bist_netlist/run.sh --jobs 4 $(FINAL).v build/bist_netlist all || failed="$$failed bist"; \
+	tests/bist_netlist/run.sh --corner slow --jobs 4 $(FINAL).v build/bist_netlist_slow all || failed="$$failed bist-slow"; \
+	tests/bist_netlist/run.sh --corner fast --jobs 4 $(FINAL).v build/bist_netlist_fast all || failed="$$failed bist-fast"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"
 

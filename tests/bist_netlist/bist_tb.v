@@ -1,5 +1,5 @@
 // Memory BIST run of comal_odc, RTL or netlist, with an optional stuck-at bit in one SRAM
-`timescale 1ns / 10ps
+`timescale 1ns / 100fs
 
 module bist_tb;
 
@@ -54,6 +54,13 @@ module bist_tb;
 `define STATE_1  dut.\u_core.u_state_1.u_sram .i_SRAM_2P_behavioral_bm_bist.mem_arr
 `define STATE_2  dut.\u_core.u_state_2.u_sram .i_SRAM_2P_behavioral_bm_bist.mem_arr
 `define POSITION dut.\u_core.u_position.u_sram .i_SRAM_1P_behavioral_bm_bist.memory
+`define GAMMA_0_CLOCK  dut.\u_core.u_gamma_0.u_sram .A_BIST_CLK
+`define GAMMA_1_CLOCK  dut.\u_core.u_gamma_1.u_sram .A_BIST_CLK
+`define GAMMA_2_CLOCK  dut.\u_core.u_gamma_2.u_sram .A_BIST_CLK
+`define STATE_0_CLOCK  dut.\u_core.u_state_0.u_sram .A_BIST_CLK
+`define STATE_1_CLOCK  dut.\u_core.u_state_1.u_sram .A_BIST_CLK
+`define STATE_2_CLOCK  dut.\u_core.u_state_2.u_sram .A_BIST_CLK
+`define POSITION_CLOCK dut.\u_core.u_position.u_sram .A_BIST_CLK
 `else
 `define GAMMA_0  dut.u_core.u_gamma_0.u_sram.i_SRAM_1P_behavioral_bm_bist.memory
 `define GAMMA_1  dut.u_core.u_gamma_1.u_sram.i_SRAM_1P_behavioral_bm_bist.memory
@@ -62,13 +69,21 @@ module bist_tb;
 `define STATE_1  dut.u_core.u_state_1.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr
 `define STATE_2  dut.u_core.u_state_2.u_sram.i_SRAM_2P_behavioral_bm_bist.mem_arr
 `define POSITION dut.u_core.u_position.u_sram.i_SRAM_1P_behavioral_bm_bist.memory
+`define GAMMA_0_CLOCK  dut.u_core.u_gamma_0.u_sram.A_BIST_CLK
+`define GAMMA_1_CLOCK  dut.u_core.u_gamma_1.u_sram.A_BIST_CLK
+`define GAMMA_2_CLOCK  dut.u_core.u_gamma_2.u_sram.A_BIST_CLK
+`define STATE_0_CLOCK  dut.u_core.u_state_0.u_sram.A_BIST_CLK
+`define STATE_1_CLOCK  dut.u_core.u_state_1.u_sram.A_BIST_CLK
+`define STATE_2_CLOCK  dut.u_core.u_state_2.u_sram.A_BIST_CLK
+`define POSITION_CLOCK dut.u_core.u_position.u_sram.A_BIST_CLK
 `endif
 
     // Stuck-at bit
     // +fault=N names the SRAM by its fail bit out_data[2 + N] (0 to 2 gamma,
     // 3 to 5 state, 6 position). An array word cannot be forced, so the bit is
-    // written back a quarter period after every core clock edge, once the
-    // macro's own write of that edge is done.
+    // written back a quarter period after every edge on that SRAM's own clock
+    // pin, once the macro's write of that edge is done. With routed delays the
+    // pin's edge comes a clock tree latency after core_clk.
     integer fault_sram = -1;
     integer fault_word = 300;
     integer fault_bit = 5;
@@ -82,20 +97,22 @@ module bist_tb;
         end
     end
 
-    always @(posedge core_clk) begin
-        if (fault_sram >= 0) begin
-            #(CORE_PERIOD / 4);
-            case (fault_sram)
-                0: `GAMMA_0[fault_word][fault_bit] = fault_value;
-                1: `GAMMA_1[fault_word][fault_bit] = fault_value;
-                2: `GAMMA_2[fault_word][fault_bit] = fault_value;
-                3: `STATE_0[fault_word][fault_bit] = fault_value;
-                4: `STATE_1[fault_word][fault_bit] = fault_value;
-                5: `STATE_2[fault_word][fault_bit] = fault_value;
-                6: `POSITION[fault_word][fault_bit] = fault_value;
-                default: ;
-            endcase
-        end
+    wire [6:0] sram_clocks = {`POSITION_CLOCK, `STATE_2_CLOCK, `STATE_1_CLOCK, `STATE_0_CLOCK,
+                              `GAMMA_2_CLOCK, `GAMMA_1_CLOCK, `GAMMA_0_CLOCK};
+    wire fault_clock = (fault_sram >= 0 && fault_sram < 7) ? sram_clocks[fault_sram] : 1'b0;
+
+    always @(posedge fault_clock) begin
+        #(CORE_PERIOD / 4);
+        case (fault_sram)
+            0: `GAMMA_0[fault_word][fault_bit] = fault_value;
+            1: `GAMMA_1[fault_word][fault_bit] = fault_value;
+            2: `GAMMA_2[fault_word][fault_bit] = fault_value;
+            3: `STATE_0[fault_word][fault_bit] = fault_value;
+            4: `STATE_1[fault_word][fault_bit] = fault_value;
+            5: `STATE_2[fault_word][fault_bit] = fault_value;
+            6: `POSITION[fault_word][fault_bit] = fault_value;
+            default: ;
+        endcase
     end
 
     // Flop and latch output delays
@@ -108,15 +125,42 @@ module bist_tb;
     end
 `endif
 
+    // Routed delays
+    // tests/bist_netlist/run.sh writes one SDF call per instance from the
+    // final layout's SDF at one corner.
+`ifdef SDF_DELAYS
+    initial begin
+`include "sdf_delays.vh"
+    end
+`endif
+
     // Forwarded clock against core_clk
     integer core_edges = 0;
     integer forwarded_edges = 0;
     always @(posedge core_clk) if (rst_n) core_edges = core_edges + 1;
     always @(posedge out_clk_fwd) if (rst_n) forwarded_edges = forwarded_edges + 1;
 
+    // Forwarded clock latency
+    // With routed delays out_clk_fwd falls up to about a period after core_clk
+    // (pads and clock tree), so the status is read on the falls of out_clk_fwd,
+    // where the tester reads it, and each is counted as the core_clk fall one
+    // latency earlier. core_clk first falls at one period, and the latency is
+    // taken from the first fall of out_clk_fwd from 1 to 0.
+    realtime forward_latency = -1.0;
+    reg forward_level = 1'bx;
+    always @(out_clk_fwd) begin
+        if (forward_level === 1'b1 && out_clk_fwd === 1'b0 && forward_latency < 0.0) begin
+            forward_latency = $realtime - CORE_PERIOD;
+            if (forward_latency < 1.0e-6 && forward_latency > -1.0e-6)
+                forward_latency = 0.0;
+        end
+        forward_level = out_clk_fwd;
+    end
+
     // Status on out_data[8:0]: done, pass, fail bits of gamma 0 to position
     reg [8:0] status;
     integer cycles;
+    realtime released;
     integer wrong;
     integer index;
     string reason;
@@ -146,6 +190,7 @@ module bist_tb;
             $display("bist status: done %b pass %b fail %b cycles %0d forwarded %0d of %0d",
                      status[0], status[1], status[8:2], cycles, forwarded_edges, core_edges);
             $display("bist failing:%0s", failing);
+            $display("forward latency: %0.3f ns", forward_latency);
         end
     endtask
 
@@ -160,16 +205,21 @@ module bist_tb;
 
         #(6 * CORE_PERIOD);
         rst_n = 1'b1;
+        released = $realtime;
+        if (forward_latency < 0.0)
+            reason = "no fall of out_clk_fwd during reset";
 
         // Wait for done
         while (status[0] !== 1'b1 && cycles < MAX_CYCLES && reason == "") begin
-            @(negedge core_clk);
-            cycles = cycles + 1;
-            status = out_data[8:0];
-            if ((^status) === 1'bx)
-                reason = "status unknown";
-            else if (status[1] && !status[0])
-                reason = "pass before done";
+            @(negedge out_clk_fwd);
+            if ($realtime - forward_latency > released) begin
+                cycles = cycles + 1;
+                status = out_data[8:0];
+                if ((^status) === 1'bx)
+                    reason = "status unknown";
+                else if (status[1] && !status[0])
+                    reason = "pass before done";
+            end
         end
         if (reason == "" && status[0] !== 1'b1)
             reason = "no done";
@@ -178,7 +228,7 @@ module bist_tb;
 
         // Status must hold after done
         repeat (HOLD_CYCLES) begin
-            @(negedge core_clk);
+            @(negedge out_clk_fwd);
             if (out_data[8:0] !== status)
                 wrong = wrong + 1;
         end

@@ -2,15 +2,47 @@
 # Memory BIST of comal_odc in Icarus, clean and with a stuck-at bit per SRAM
 set -euo pipefail
 
-if [ $# -lt 2 ]; then
-    echo "usage: $0 NETLIST|rtl BUILD [clean|SRAM|all ...]" >&2
+usage() {
+    echo "usage: $0 [--corner slow|fast] [--sdf FILE] [--jobs N] NETLIST|rtl BUILD [clean|SRAM|all ...]" >&2
     echo "SRAM is one of gamma_0 to gamma_2, state_0 to state_2 or position, and the default runs are clean gamma_0" >&2
+    echo "--corner annotates that corner's routed delays, from the final database beside NETLIST or from the --sdf FILE" >&2
     exit 2
-fi
-netlist=$1
-out=$2
-shift 2
-runs=("$@")
+}
+
+fail() {
+    echo "bist netlist: FAIL, $*"
+    exit 1
+}
+
+corner=""
+sdf=""
+jobs=1
+positional=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --corner|--sdf|--jobs)
+            [ $# -ge 2 ] || usage
+            case $1 in
+                --corner) corner=$2 ;;
+                --sdf) sdf=$2 ;;
+                --jobs) jobs=$2 ;;
+            esac
+            shift 2
+            ;;
+        -*) usage ;;
+        *) positional+=("$1"); shift ;;
+    esac
+done
+[ ${#positional[@]} -ge 2 ] || usage
+case $corner in
+    ""|slow|fast) ;;
+    *) usage ;;
+esac
+[ -z "$sdf" ] || [ -n "$corner" ] || usage
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || usage
+netlist=${positional[0]}
+out=${positional[1]}
+runs=("${positional[@]:2}")
 [ ${#runs[@]} -gt 0 ] || runs=(clean gamma_0)
 timeout_seconds=${BIST_TIMEOUT:-1800}
 
@@ -18,13 +50,11 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 bench=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$bench/../.." && pwd)
 srams=(gamma_0 gamma_1 gamma_2 state_0 state_1 state_2 position)
+sram_models=("$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
+    "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+    "$kit"/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-
-fail() {
-    echo "bist netlist: FAIL, $*"
-    exit 1
-}
 
 expanded=()
 for run in "${runs[@]}"; do
@@ -39,13 +69,19 @@ for run in "${expanded[@]}"; do
 done
 
 [ "$netlist" = rtl ] || [ -f "$netlist" ] || fail "no netlist $netlist"
+[ "$netlist" != rtl ] || [ -z "$corner" ] || fail "--corner needs a netlist"
+[ "$netlist" = rtl ] || netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+if [ -n "$sdf" ]; then
+    [ -f "$sdf" ] || fail "no SDF $sdf"
+    sdf=$(cd "$(dirname "$sdf")" && pwd)/$(basename "$sdf")
+fi
 
 # Flop and latch delays
 # Every kit cell built on a flop or latch primitive gets 0.1 ns on its clock or
 # gate to Q path. Clock gates keep zero delay, because they sit in the clock tree.
 # Icarus cannot match escaped instance names in an SDF file, so each instance
 # is annotated by its own call with an empty INSTANCE.
-if [ "$netlist" != rtl ]; then
+if [ "$netlist" != rtl ] && [ -z "$corner" ]; then
     sdf=$out/sdf
     include=$out/flop_delays.vh
     mkdir -p "$sdf"
@@ -84,6 +120,336 @@ if [ "$netlist" != rtl ]; then
     echo "flop delays: $annotated instances"
 fi
 
+# Routed delays
+# The slow corner takes the late value of every delay and the fast corner the
+# early one. flow/scripts/bist_sdf.tcl writes the SDF from the final database
+# beside the netlist, unless --sdf names one.
+if [ -n "$corner" ]; then
+    pick=max
+    [ "$corner" = slow ] || pick=min
+    if [ -z "$sdf" ]; then
+        final=${netlist%.v}
+        for file in "$final.odb" "${final}_$corner.spef"; do
+            [ -f "$file" ] || fail "no $file"
+        done
+        sdf=$out/comal_odc_$corner.sdf
+        start=$SECONDS
+        (cd "$root" && COMAL_BUILD=$out CORNER=$corner FINAL=$final SDF=$sdf \
+            openroad -exit -no_init -threads 4 flow/scripts/bist_sdf.tcl) > "$out/bist_sdf.log" 2>&1 \
+            || { tail -20 "$out/bist_sdf.log"; fail "bist_sdf.tcl failed, see $out/bist_sdf.log"; }
+        ! grep -E '\[(WARNING|ERROR)' "$out/bist_sdf.log" || fail "bist_sdf.tcl warned, see $out/bist_sdf.log"
+        grep '^bist sdf:' "$out/bist_sdf.log" || fail "no summary from bist_sdf.tcl"
+        echo "sdf: written in $((SECONDS - start)) s"
+    fi
+    echo "sdf: $sdf, $pick delays"
+
+    # Cell delays
+    # Each cell goes to a file of its own, annotated with the instance as
+    # scope, for the same reason as the flop delays. Icarus skips COND entries
+    # and gives an IOPATH to every conditional path of its arc, so each arc
+    # takes the worst of its values. The SRAM models time the whole DOUT bus
+    # from each of A_CLK and A_BIST_CLK (B_ likewise), while the Liberty times
+    # each bit from A_CLK alone. Icarus delays a bus by its lowest bit's edge,
+    # so a bus takes its worst bit and edge, for both clock pins, which share
+    # one clock net in every wrapper. The output pads go to the netlist
+    # instead (see below).
+    cells=$out/cells
+    rm -rf "$cells"
+    mkdir -p "$cells"
+    awk -v pick="$pick" -v cells="$cells" -v source="$sdf" -v include="$out/sdf_delays.vh" \
+        -v annotated="$out/annotated.txt" -v wires="$out/wires.txt" -v pads="$out/pads.txt" '
+    function value(text, parts, number) {
+        gsub(/[()]/, "", text)
+        if (text == "") return ""
+        number = split(text, parts, ":")
+        return pick == "max" ? parts[number] : parts[1]
+    }
+    function worst(old, new) {
+        if (old == "") return new
+        if (new == "") return old
+        if (pick == "max") return new + 0 > old + 0 ? new : old
+        return new + 0 < old + 0 ? new : old
+    }
+    function plain(name) {
+        gsub(/\\/, "", name)
+        return name
+    }
+    function stop(message) {
+        print "sdf: " message > "/dev/stderr"
+        failed = 1
+        exit 1
+    }
+    BEGIN {
+        printf "// Generated by tests/bist_netlist/run.sh from %s\n", source > include
+        printf "" > annotated
+        printf "" > wires
+        printf "" > pads
+    }
+    /^ \(CELL$/ {
+        type = ""
+        instance = ""
+        count = 0
+        split("", rise)
+        split("", fall)
+        split("", order)
+        next
+    }
+    /^  \(CELLTYPE / {
+        type = $2
+        gsub(/[")]/, "", type)
+        next
+    }
+    /^  \(INSTANCE/ {
+        instance = $0
+        sub(/^  \(INSTANCE ?/, "", instance)
+        sub(/\)$/, "", instance)
+        next
+    }
+    /^ *\(INTERCONNECT / {
+        load = $3
+        for (cut = length(load); cut > 0; cut--)
+            if (substr(load, cut, 1) == "." && substr(load, cut - 1, 1) != "\\")
+                break
+        rising = value($4)
+        falling = value($5 == "" ? $4 : $5)
+        if (cut == 0) {
+            if (rising + 0 != 0 || falling + 0 != 0) stop("wire delay on port " load)
+            ports++
+            next
+        }
+        print plain(substr(load, 1, cut - 1)), substr(load, cut + 1), rising + 0, falling + 0 > wires
+        interconnects++
+        next
+    }
+    /^ *\(COND / {
+        conditional++
+        next
+    }
+    /^ *\(IOPATH / {
+        if ($2 ~ /^\(/) stop("edge on an IOPATH source: " $0)
+        sink = $3
+        if (type ~ /^RM_IHPSG13_/) sub(/\[[0-9]+\]$/, "", sink)
+        key = $2 " " sink
+        if (!(key in rise)) {
+            order[++count] = key
+            rise[key] = ""
+            fall[key] = ""
+        }
+        rise[key] = worst(rise[key], value($4))
+        fall[key] = worst(fall[key], value($5 == "" ? $4 : $5))
+        paths++
+        next
+    }
+    /^ \)$/ && instance != "" {
+        name = plain(instance)
+        instance = ""
+        if (count == 0) stop(name " has no IOPATH")
+        if (type ~ /^sg13g2_IOPadOut/) {
+            if (count != 1 || !("c2p pad" in rise)) stop("output pad " name " has arcs besides c2p to pad")
+            if (rise["c2p pad"] == "" || fall["c2p pad"] == "") stop("output pad " name " lacks a rise or fall delay")
+            print name, rise["c2p pad"], fall["c2p pad"] > pads
+            pad_count++
+            next
+        }
+        file = cells "/" (++cell_count) ".sdf"
+        printf "(DELAYFILE\n(SDFVERSION \"3.0\")\n(PROGRAM \"tests/bist_netlist/run.sh\")\n(TIMESCALE 1ns)\n" > file
+        printf "(CELL (CELLTYPE \"%s\") (INSTANCE)\n (DELAY (ABSOLUTE\n", type > file
+        for (position = 1; position <= count; position++) {
+            key = order[position]
+            if (type ~ /^RM_IHPSG13_/)
+                rise[key] = fall[key] = worst(rise[key], fall[key])
+            printf "  (IOPATH %s (%s) (%s))\n", key, rise[key], fall[key] > file
+            arcs++
+            if (type ~ /^RM_IHPSG13_/ && key ~ /^[AB]_CLK /) {
+                printf "  (IOPATH %s (%s) (%s))\n", substr(key, 1, 2) "BIST_" substr(key, 3), rise[key], fall[key] > file
+                arcs++
+            }
+        }
+        printf " ))\n)\n)\n" > file
+        close(file)
+        printf "        $sdf_annotate(\"%s\", dut.\\%s );\n", file, name > include
+        print name > annotated
+    }
+    END {
+        if (failed) exit 1
+        printf "sdf: %d cells with %d arcs from %d IOPATH (%d under COND), %d output pads, %d wires, %d port wires\n",
+            cell_count, arcs, paths, conditional, pad_count, interconnects, ports
+    }' "$sdf" || fail "cannot split $sdf"
+    [ "$(grep -c sdf_annotate "$out/sdf_delays.vh")" -gt 0 ] || fail "no cell in $sdf"
+
+    # Wire delays
+    # Icarus needs -ginterconnect for INTERCONNECT, cuts every port name at
+    # each dot, escaped or not, and searches the whole top scope for every
+    # port, which is far too slow for this netlist. The netlist is copied
+    # instead, with every load pin that has a wire delay moved to a net of its
+    # own, driven by a continuous assignment with the rise and fall delay to
+    # 1 ps. Icarus merges the module paths of two input pins of one cell on one
+    # net under one pin's name, so such pins get a net each too. An output
+    # pad's delay (4.25 ns at the slow corner) is longer than the forwarded
+    # clock's high phase, which a module path would swallow, so each output pad
+    # takes its pad delay and the wire before it as a transport delay on c2p.
+    timed=$(awk '/^module / { name = $2; sub(/\(.*/, "", name) } /^[ \t]*\(.*(=>|\*>)/ { print name }' \
+        "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+        "${sram_models[@]}" | sort -u | tr '\n' ' ')
+    [ -n "$timed" ] || fail "no module path in the kit's models"
+    awk -v wires="$out/wires.txt" -v pads="$out/pads.txt" -v annotated="$out/annotated.txt" \
+        -v timed="$timed" -v source="$netlist" -v corner="$corner" \
+        -v additions="$out/timed_additions.v" -v instances="$out/timed_instances.v" '
+    function delay(text) {
+        return sprintf("%.3f", text)
+    }
+    function net_name(text) {
+        gsub(/^[ \t]+|[ \t]+$/, "", text)
+        return substr(text, 1, 1) == "\\" ? text " " : text
+    }
+    function stop(message) {
+        print "wire delays: " message > "/dev/stderr"
+        failed = 1
+        exit 1
+    }
+    function rewrite(text,    at, field, cell, name, plain_name, body, pin, end_at, elements, element,
+                              connections, bits, group, first, last, k, key, use, rise, fall, line, net) {
+        at = index(text, "(")
+        split(substr(text, 1, at - 1), field, " ")
+        cell = field[1]
+        name = field[2]
+        plain_name = name
+        sub(/^\\/, "", plain_name)
+        if (cell in timed_cell) {
+            timed_instances++
+            if (!(plain_name in done) && !(plain_name in pad_rise)) {
+                if (++missing <= 5) print "no delays for " plain_name > "/dev/stderr"
+            }
+        }
+
+        body = substr(text, at + 1)
+        sub(/\);$/, "", body)
+        connections = 0
+        bits = 0
+        while (match(body, /\.[A-Za-z_][A-Za-z0-9_]*\(/)) {
+            pin = substr(body, RSTART + 1, RLENGTH - 2)
+            body = substr(body, RSTART + RLENGTH)
+            group[++connections] = pin
+            first[connections] = bits + 1
+            if (substr(body, 1, 1) == "{") {
+                end_at = index(body, "}")
+                elements = split(substr(body, 2, end_at - 2), element, ",")
+                for (k = 1; k <= elements; k++) {
+                    bit_pin[++bits] = pin "[" (elements - k) "]"
+                    bit_net[bits] = net_name(element[k])
+                }
+                end_at++
+                bus[connections] = 1
+            } else {
+                end_at = index(body, ")")
+                bit_pin[++bits] = pin
+                bit_net[bits] = net_name(substr(body, 1, end_at - 1))
+                bus[connections] = 0
+            }
+            body = substr(body, end_at + 1)
+            last[connections] = bits
+        }
+
+        split("", use)
+        for (k = 1; k <= bits; k++)
+            if ((plain_name SUBSEP bit_pin[k]) in wire_rise)
+                use[bit_net[k]]++
+        for (k = 1; k <= bits; k++) {
+            key = plain_name SUBSEP bit_pin[k]
+            if (!(key in wire_rise))
+                continue
+            matched++
+            net = bit_net[k]
+            if (bit_pin[k] == "c2p" && (plain_name in pad_rise)) {
+                ++pad_nets
+                printf " reg pad_delay_%d;\n always @(%s) pad_delay_%d <= #((%s === 1%sb1) ? %s : %s) %s;\n",
+                    pad_nets, net, pad_nets, net, "\047", delay(wire_rise[key] + pad_rise[plain_name]),
+                    delay(wire_fall[key] + pad_fall[plain_name]), net > additions
+                bit_net[k] = "pad_delay_" pad_nets
+                continue
+            }
+            rise = delay(wire_rise[key])
+            fall = delay(wire_fall[key])
+            if (rise != "0.000" || fall != "0.000") {
+                if (bit_pin[k] == "pad") stop("wire delay on pad pin of " plain_name)
+                ++wire_nets
+                printf " wire routed_wire_%d;\n assign #(%s, %s) routed_wire_%d = %s;\n",
+                    wire_nets + split_nets, rise, fall, wire_nets + split_nets, net > additions
+                bit_net[k] = "routed_wire_" (wire_nets + split_nets)
+            } else if (use[net] > 1) {
+                ++split_nets
+                printf " wire routed_wire_%d;\n assign routed_wire_%d = %s;\n",
+                    wire_nets + split_nets, wire_nets + split_nets, net > additions
+                bit_net[k] = "routed_wire_" (wire_nets + split_nets)
+            }
+        }
+
+        line = " " cell " " name " ("
+        for (k = 1; k <= connections; k++) {
+            line = line (k > 1 ? ", " : "") "." group[k] "("
+            if (bus[k]) {
+                line = line "{"
+                for (at = first[k]; at <= last[k]; at++)
+                    line = line (at > first[k] ? ", " : "") bit_net[at]
+                line = line "}"
+            } else {
+                line = line bit_net[first[k]]
+            }
+            line = line ")"
+        }
+        print line ");" > instances
+    }
+    BEGIN {
+        while ((getline line < wires) > 0) {
+            split(line, field, " ")
+            wire_rise[field[1], field[2]] = field[3]
+            wire_fall[field[1], field[2]] = field[4]
+            wire_count++
+        }
+        while ((getline line < pads) > 0) {
+            split(line, field, " ")
+            pad_rise[field[1]] = field[2]
+            pad_fall[field[1]] = field[3]
+            pad_count++
+        }
+        while ((getline line < annotated) > 0)
+            done[line] = 1
+        split(timed, field, " ")
+        for (k in field)
+            timed_cell[field[k]] = 1
+        printf "" > additions
+        printf "" > instances
+        print "`timescale 1ns / 1ps"
+        printf "// Generated by tests/bist_netlist/run.sh from %s with the %s corner wire and pad delays\n", source, corner
+    }
+    statement != "" || (/^ [A-Za-z_][A-Za-z0-9_]* [^ ]+ +\(/ && $1 !~ /^(input|output|inout|wire)$/) {
+        statement = statement $0
+        if ($0 ~ /\);$/) {
+            rewrite(statement)
+            statement = ""
+        }
+        next
+    }
+    /^endmodule/ {
+        close(additions)
+        while ((getline line < additions) > 0)
+            print line
+        close(instances)
+        while ((getline line < instances) > 0)
+            print line
+    }
+    { print }
+    END {
+        if (failed) exit 1
+        if (statement != "") stop("netlist ends inside an instance")
+        if (matched != wire_count) stop(matched " of " wire_count " wires found in the netlist")
+        if (pad_nets != pad_count) stop(pad_nets " of " pad_count " output pads found in the netlist")
+        if (missing > 0) stop(missing " of " timed_instances " timed instances have no delays")
+        printf "wire delays: %d wires, %d with a delay, %d shared pins split, %d output pads, %d timed instances\n",
+            wire_count, wire_nets, split_nets, pad_nets, timed_instances > "/dev/stderr"
+    }' "$netlist" > "$out/timed_netlist.v" || fail "cannot add wire delays to $netlist"
+fi
+
 # Build
 build() {
     local directory=$1
@@ -92,10 +458,7 @@ build() {
     mkdir -p "$directory"
     iverilog -g2012 -gspecify -I "$out" -s bist_tb -o "$directory/bist.vvp" "$@" \
         "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-        "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-        "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-        "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-        "$kit"/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+        "$kit/sg13g2_io/verilog/sg13g2_io.v" "${sram_models[@]}" \
         "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
         "$kit"/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
         "$bench/bist_tb.v" > "$directory/build.log" 2>&1 || { tail -20 "$directory/build.log"; fail "iverilog failed in $directory"; }
@@ -112,37 +475,53 @@ reference=$(sed -n 's/^bist status: .* cycles \([0-9]*\) .*/\1/p' "$out/rtl/clea
 [ -n "$reference" ] || fail "no cycle count in the RTL run"
 echo "rtl: done after $reference core cycles"
 
+options=()
 if [ "$netlist" = rtl ]; then
     binary=$out/rtl/bist.vvp
-else
+elif [ -z "$corner" ]; then
     build "$out/netlist" -DNETLIST -DFLOP_DELAYS "$netlist" "$bench/bondpad_70x70.v"
     binary=$out/netlist/bist.vvp
+else
+    build "$out/netlist" -DNETLIST -DSDF_DELAYS "$out/timed_netlist.v" "$bench/bondpad_70x70.v"
+    binary=$out/netlist/bist.vvp
+    options=(-sdf-info -sdf-warn)
+    calls=$(grep -c sdf_annotate "$out/sdf_delays.vh")
 fi
 
 # Runs
-failed=0
-for run in "${expanded[@]}"; do
-    log=$out/$run.log
-    arguments=()
+# With routed delays Icarus reports every SDF file it loads, and those lines
+# are counted rather than kept. Nothing may come on its error output.
+bist_run() {
+    local run=$1
+    local log=$out/$run.log
+    local errors=$out/$run.errors
+    local arguments=()
     if [ "$run" != clean ]; then
         for index in "${!srams[@]}"; do
             [ "${srams[$index]}" = "$run" ] && arguments=(+fault=$index)
         done
     fi
 
-    start=$SECONDS
-    status=0
-    timeout "$timeout_seconds" vvp -n "$binary" "${arguments[@]}" > "$log" 2>&1 || status=$?
-    seconds=$((SECONDS - start))
-    grep -E '^(fault|bist status|bist failing|BIST)' "$log" | sed "s/^/$run: /" || true
+    local start=$SECONDS
+    local status=0
+    timeout "$timeout_seconds" vvp -n "$binary" "${options[@]}" "${arguments[@]}" 2> "$errors" \
+        | awk '/^SDF INFO: Loading / { loaded++; next } /^SDF INFO: / { next } { print }
+            END { if (loaded) print "sdf files loaded: " loaded }' > "$log" || status=${PIPESTATUS[0]}
+    local seconds=$((SECONDS - start))
 
-    verdict=""
-    if [ $status -eq 124 ]; then
+    local verdict=""
+    if [ "$status" -eq 124 ]; then
         verdict="timed out after $timeout_seconds s"
-    elif [ $status -ne 0 ]; then
+    elif [ "$status" -ne 0 ]; then
         verdict="vvp exited with $status"
     elif grep -q 'SDF ERROR\|SDF WARNING' "$log"; then
         verdict="SDF annotation failed"
+    elif [ -s "$errors" ]; then
+        verdict="simulator error: $(head -1 "$errors")"
+    elif [ -n "$corner" ] && ! grep -qx "sdf files loaded: $calls" "$log"; then
+        verdict="not all $calls SDF files loaded"
+    elif [ -n "$corner" ] && grep -q '^forward latency: 0.000 ns' "$log"; then
+        verdict="no delay on out_clk_fwd"
     elif [ "$(grep -c '^bist status: ' "$log")" -ne 1 ]; then
         verdict="no status line"
     elif ! grep -qE "^bist status: .* cycles $reference " "$log"; then
@@ -150,7 +529,7 @@ for run in "${expanded[@]}"; do
     elif [ "$run" = clean ]; then
         grep -qx 'BIST PASS' "$log" || verdict="clean run did not pass"
     else
-        expected=""
+        local expected=""
         for index in 6 5 4 3 2 1 0; do
             if [ "${srams[$index]}" = "$run" ]; then expected+=1; else expected+=0; fi
         done
@@ -158,14 +537,28 @@ for run in "${expanded[@]}"; do
         grep -qx 'BIST FAIL: fail bits set' "$log" || verdict="${verdict:-faulted run did not end on its fail bits}"
         grep -qE "^bist status: done 1 pass 0 fail $expected " "$log" || verdict="${verdict:-fail bits are not exactly $run}"
     fi
+    echo "${verdict:-as expected}|$seconds" > "$out/$run.result"
+}
 
-    if [ -z "$verdict" ]; then
-        echo "$run: as expected, $seconds s"
-    else
-        echo "$run: $verdict, $seconds s"
-        failed=1
-    fi
+# Up to --jobs runs at a time, reported in order once all are done
+for run in "${expanded[@]}"; do
+    rm -f "$out/$run.result"
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n || true
+    done
+    bist_run "$run" &
+done
+wait
+
+failed=0
+for run in "${expanded[@]}"; do
+    grep -E '^(fault|bist status|bist failing|forward latency|sdf files loaded|BIST)' "$out/$run.log" \
+        | sed "s/^/$run: /" || true
+    [ -f "$out/$run.result" ] || { echo "$run: no result"; failed=1; continue; }
+    IFS='|' read -r verdict seconds < "$out/$run.result"
+    echo "$run: $verdict, $seconds s"
+    [ "$verdict" = "as expected" ] || failed=1
 done
 
 [ $failed -eq 0 ] || fail "see $out"
-echo "bist netlist: PASS, ${expanded[*]} on $netlist"
+echo "bist netlist: PASS, ${expanded[*]} on $netlist${corner:+ with routed delays at the $corner corner}"
