@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route eco final gds handoff bist-netlist fill-timing all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route eco final gds handoff bist-netlist fill-timing clock-slew all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -202,6 +202,10 @@ bist-netlist: $(BUILD)/6_final.odb
 	tests/bist_netlist/run.sh --corner slow --jobs 4 $(BUILD)/6_final.v build/bist_netlist_slow all
 	tests/bist_netlist/run.sh --corner fast --jobs 4 $(BUILD)/6_final.v build/bist_netlist_fast all
 
+# Slew at every clock-network pin from the clock pads to the clock pins, every mode and corner
+clock-slew: $(BUILD)/6_final.odb
+	COMAL_BUILD=$(BUILD) python3 tools/clock_slew.py --work build/clock_slew
+
 # Slow-corner setup in every mode with the GDS fill extracted as grounded wires
 fill-timing: $(BUILD)/6_final.gds
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing
@@ -225,6 +229,7 @@ signoff: gds handoff
 	openroad -exit -no_init -python tools/check_decap.py $(FINAL).odb || failed="$$failed decap"; \
 	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing || failed="$$failed fill-timing"; \
+	COMAL_BUILD=$(BUILD) python3 tools/clock_slew.py --work build/clock_slew || failed="$$failed clock-slew"; \
 	tests/bist_netlist/run.sh --jobs 4 $(FINAL).v build/bist_netlist all || failed="$$failed bist"; \
 	tests/bist_netlist/run.sh --corner slow --jobs 4 $(FINAL).v build/bist_netlist_slow all || failed="$$failed bist-slow"; \
 	tests/bist_netlist/run.sh --corner fast --jobs 4 $(FINAL).v build/bist_netlist_fast all || failed="$$failed bist-fast"; \

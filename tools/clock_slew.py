@@ -29,15 +29,16 @@ def session(corner, mode):
         with log.open("w") as output:
             run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", str(SCRIPT)],
                                  env=environment, stdout=output, stderr=subprocess.STDOUT, timeout=options.timeout)
-        code = run.returncode
     except subprocess.TimeoutExpired:
         return f"clock slew {corner} {mode}: FAIL, no result within {options.timeout} s", False
-    lines = re.findall(rf"^clock slew {corner} {mode}: (PASS|FAIL).*$", log.read_text(), re.M)
-    if len(lines) != 1:
-        return f"clock slew {corner} {mode}: FAIL, no result line in {log} (exit code {code})", False
-    line = re.search(rf"^clock slew {corner} {mode}: .*$", log.read_text(), re.M).group(0)
+    except OSError as error:
+        return f"clock slew {corner} {mode}: FAIL, openroad did not start: {error}", False
+    found = re.findall(rf"^clock slew {corner} {mode}: ((PASS|FAIL).*)$", log.read_text(), re.M)
+    if len(found) != 1:
+        return f"clock slew {corner} {mode}: FAIL, no result line in {log} (exit code {run.returncode})", False
+    text, verdict = found[0]
     # A PASS line from a session that then exits non-zero still fails.
-    return line, lines == ["PASS"] and code == 0
+    return f"clock slew {corner} {mode}: {text}", verdict == "PASS" and run.returncode == 0
 
 
 print(f"clock slew: {options.build}")

@@ -120,8 +120,9 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} {
 set bare 0
 foreach line [split $annotation "\n"] {
     if {[dict exists $drivers [string trim $line]]} {
-        incr bare
-        puts "  no parasitics: [string trim $line]"
+        if {[incr bare] <= 10} {
+            puts "  no parasitics: [string trim $line]"
+        }
     }
 }
 if {$bare > 0} {
@@ -146,11 +147,8 @@ foreach pin [all_registers -clock_pins] {
             }
         }
     }
-    if {!$tied} {
-        incr missed
-        if {$missed <= 5} {
-            puts "  off the walk: [get_full_name $pin]"
-        }
+    if {!$tied && [incr missed] <= 10} {
+        puts "  off the walk: [get_full_name $pin]"
     }
 }
 
