@@ -40,7 +40,7 @@ foreach kind {hold setup load slew clock_slew} {
     puts "ECO list: [llength $named($kind)] $kind"
 }
 foreach name $named(setup) {
-    puts [format "setup miss %s %.3f ns, not mended here" $name $worst(setup,$name)]
+    puts [format "setup %s %.3f ns, below the target" $name $worst(setup,$name)]
 }
 
 proc pin_location {name} {
@@ -163,17 +163,18 @@ foreach name $named(clock_slew) {
 }
 
 # Setup
-# Listed setup misses go to the repairer, with the slow corner's extraction
-# loaded. It only sizes cells, so that no new chain or clone appears, and each
-# resized cell's nets are routed again. The delay chains ahead of the output
-# pads are held, as their hold at the fast corner rests on them.
+# Listed setup endpoints go to the repairer, with the slow corner's extraction
+# loaded, up to the sign-off target of +0.40 ns. It only sizes cells, so that
+# no new chain or clone appears, and each resized cell's nets are routed again.
+# The paths from the beat registers to the output pads are held, as the bus
+# window rests on the out_clk_fwd leaf alone.
 set resized {}
 if {[llength $named(setup)] > 0} {
     foreach inst [$block getInsts] {
         set master_before([$inst getName]) [[$inst getMaster] getName]
     }
     set output_paths [hold_output_paths]
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_pin_swap \
+    repair_timing -setup -setup_margin 0.42 -repair_tns 100 -skip_buffering -skip_pin_swap \
         -skip_gate_cloning -skip_buffer_removal -verbose
     release_output_paths $output_paths
     foreach inst [$block getInsts] {

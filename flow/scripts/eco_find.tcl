@@ -35,8 +35,9 @@ foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_
 }
 
 # Setup
-# No setup miss is mended here. They are listed for the record.
-foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+# Endpoints under the sign-off target of +0.40 ns, with a little margin, are
+# listed for the ECO stage's sizing.
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.42] {
     puts $misses [format "setup %s %.4f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
 }
 
