@@ -159,15 +159,18 @@ output bus             ``out_clk_fwd`` rising  4.5 ns setup before the sampling 
                                                launching edge                       corner
 =====================  ======================  ===================================  =========
 
-The data and the forwarded clock leave on the same ``out_clk`` edge, and
-without help the data leads the clock at its pad by 0.31 to 0.38 ns at every
-corner. The hold is therefore met by a chain of delay cells between each output
-register and its pad, sized at the fast corner to cover the 1.0 ns with a small
-margin. The chain is 2.3 times slower at the slow corner, so the window is
-narrow at both ends (run 9: 39 ps of hold at the fast corner, 197 ps of setup
-at the slow one). Launching the bus half a cycle away from the forwarded
-clock's capture edge would leave about 0.8 ns of setup and 3.6 ns of hold with
-no chain. That change is planned for the next revision of the RTL.
+The bus is launched on the falling edge of ``out_clk``, and the receiver takes
+it on the next rising edge of ``out_clk_fwd``. The forwarded clock leaves
+through a chain of delay cells on its own leaf, which centres the bus in the
+receiver's window, and no delay cell sits on the bus itself. In run 17 the
+leaf delay was 4.32 ns at the slow corner, 2.72 ns at the typical one and
+1.86 ns at the fast one, and the worst bit had a setup slack of +1.702,
++0.858 and +0.469 ns and a hold slack of +0.343, +1.787 and +2.543 ns at the
+slow, typical and fast corners, with 10 pF on every pin. The receiver sees
+``out_clk_fwd`` that much later than ``out_clk``. In ``bist`` mode the tester
+reads the status with a receive setup of 3.7 ns. With the functional leaf its
+hold missed by 0.495 ns at the slow corner in run 17, and a shorter tap of the
+leaf for ``bist`` is the change that follows.
 
 In ``scan`` and ``bist`` mode, clock multiplexers at the roots of the pixel and
 output trees switch both to ``core_clk``, so ``core_clk`` drives all three trees
@@ -320,8 +323,13 @@ Open items and known weaknesses
 Release 1.0 is signed off. One ``make signoff`` from a clean checkout of its
 commit (run 16) rebuilt the layout of run 15 exactly, and the sign-off command
 gives SIGNOFF PASS on it in its plain run and with ``--release``.
-``signoff/pending`` is empty. The items below are weaknesses that sign-off does not hold against the
-block, with what we measured.
+The items below are weaknesses of release 1.0 that sign-off does not hold
+against the block, with what we measured. Revision 1.1 addresses each of them,
+and run 17 shows where it stands: the output window in ``func`` is at least
++0.343 ns on both sides, the clock pad nets are within 0.183 ns at the slow
+corner, the final-netlist BIST runs with the slow and fast SDF, and setup with
+the fill extracted is +0.302 ns. What is still open is in ``signoff/pending``
+and the README.
 
 =======================  =========================  ========================================  ===
 Item                     Figure                     Cause                                     Run

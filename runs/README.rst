@@ -185,6 +185,16 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - 0 (DRC deck, seal ring and fill)
      - 0.963 (sign-off), 49.9% utilization
 
+   * - 17, revision 1.1 to the GDS in the working tree (not a clean build)
+     - a11d04f
+     - sign-off without the DRC deck, checks of our own
+     - +0.509 (func, sign-off, slow corner); +0.484 bist, +4.286 scan; +0.302 with the fill extracted
+     - 0 (bist output hold -0.495 at the slow corner)
+     - +0.037 (scan and bist, fast corner); bist output hold -0.495
+     - none
+     - not run
+     - not read
+
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``

@@ -106,3 +106,10 @@ scheme = "other"
 from = ["pix_data", "pix_de", "pix_vsync"]
 modes = ["bist"]
 reason = "in bist mode the pixel bus is unused: its capture registers run on core_clk and the BIST reads no pixel input"
+
+# The beat registers take the falling edge through an inverter each, half a
+# cycle from the other port registers, so that the bus leaves half a cycle
+# ahead of the out_clk_fwd edge that captures it.
+[[timing.offset]]
+name = ["u_output_if.out_data_q*", "u_output_if.out_valid_q*"]
+reason = "the output bus is launched on the falling edge of out_clk, half a cycle ahead of the capture edge of out_clk_fwd; the leaf delay on out_clk_fwd sets its window"

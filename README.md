@@ -10,7 +10,9 @@ seven SRAMs, clocked at 120 MHz. Release 1.0 (commit 0873a37) is signed off:
 one `make signoff` from a clean checkout of that commit (run 16) rebuilt every
 stage from the RTL to the GDS and the hand-off views, the sign-off command gave
 SIGNOFF PASS there, plainly and with `--release`, and every check of our own
-passed.
+passed. Revision 1.1 (timing robustness) is in progress: its RTL, flow and
+checks are in, and run 17 took it to the GDS, but it is not signed off yet
+(section "Revision 1.1").
 
 ![Final layout](runs/layout_final.png)
 
@@ -50,6 +52,40 @@ and SPEF), so the figures are also those of run 15. Records are in `runs/`.
 | SRAM output load | within each macro's 64 fF | worst 16.91 fF (`u_state_1` `A_DOUT[21]`), mean 10.66 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | 16 |
 | Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS: clean run in 20,486 core cycles; a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit (no routed delays, see `runs/bist_netlist.rst`) | 16 |
 | Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 16 |
+
+## Revision 1.1
+
+Revision 1.1 widens the margins that release 1.0 left, with the function, the
+pinout and the interface at the pins unchanged. The coefficient unit's rate and
+exponent products are split over two stages each, the output bus is launched
+on the falling edge of `out_clk` with no delay cell on the bus and a delay on
+the `out_clk_fwd` leaf, the clock pads get buffers to their roots, and
+`make signoff` gains three checks of our own: the clock-network slew, the
+timing with the metal fill extracted, and the final-netlist BIST with the
+slow and fast SDF. The plan's review is in `doc/design_review.rst` (revision
+1.1 table). Run 17 (`runs/r17_revision_1_1.rst`) is `make gds` in the working
+tree at commit a11d04f, not a clean build, with the sign-off command run on it
+without its DRC deck.
+
+| Target of revision 1.1 | Goal | Release 1.0 (run 16) | Run 17 |
+|---|---|---|---|
+| Slow-corner setup, func and bist | at least +0.40 ns | +0.114, +0.123 ns | +0.509, +0.484 ns (met) |
+| Hold, every corner and mode | at least 0 | +0.042 ns worst | +0.037 ns worst (scan and bist, fast) (met) |
+| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func and bist -0.077, scan +0.367 ns | func and bist +0.302, scan +2.036 ns (met) |
+| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | hold +0.039 ns (fast), setup +0.197 ns (slow), delay chains on every bit | setup +1.702 / +0.858 / +0.469, hold +0.343 / +1.787 / +2.543 ns (slow / typ / fast), no delay cell (met) |
+| Output window in bist | 1.0 ns hold, largest receive setup | 2.0 ns receive setup | 3.7 ns receive setup; hold -0.495 ns at the slow corner (missed; a tap on the leaf gives 3.3 ns and +0.386 ns hold at the clock-tree stage, not routed) |
+| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | pad nets 0.491 ns typical, 0.815 ns slow | pad nets within the limits; 0.210 ns typical and 0.248 ns slow inside the coefficient unit's gated tree (missed) |
+| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | slow: status right in all 8 runs, cycle count one short, so the runs fail (bench reads on the wrong edge); fast not finished |
+| Latency | at most 24 core cycles | 21.4 | 22.2 (bench) |
+| Sender rules at the input FIFO's output | the case generator rejects a breaking stream | not checked | 600 core cycles after `INIT_VOLTAGE`; the review's stream is rejected, the locked cases pass |
+
+Other figures of run 17: every sign-off check run passed except `slack` (the
+bist output hold above), `clocks` (the port skew of the falling-edge beat
+registers in bist and scan, now listed under `[[timing.offset]]`) and
+`electrical` (one net at 310.6 fF against 300, and a BIST clock root buffer
+with a fanout of 16 against 8). Mutants 28 of 30 and 19 of 20, coverage 100%
+of lines and branches (bench on the revision 1.1 RTL). What was open is listed
+in `signoff/pending`.
 
 ## Release 1.0
 
@@ -101,13 +137,15 @@ empty home folder it took 15 min 59 s on a loaded machine (commit 1820ad2).
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | `flow/scripts/check_floorplan.py`: utilization, keep-out, pins, macros, layers, scan chains |
 | `make scan-check` | shift simulation through all eight chains of the placed netlist |
-| `make cts` | clock trees, setup and hold repair, output delay chains, hold repair in bist and scan modes |
+| `make cts` | clock pad buffers, clock trees, setup and hold repair, the `out_clk_fwd` leaf delay sized at each corner, hold repair in bist and scan modes, the output window in each mode |
 | `make route` | global route with repair in every mode and clock-pin slew repair, antennas, decap, detailed route |
 | `make eco` | extraction of the routed database, the misses of each mode at each corner (`flow/scripts/eco_find.tcl`), and their repair with the touched nets routed again (`flow/scripts/eco.tcl`) |
 | `make final` | antenna rounds, fill cells, the final database and netlist, extraction at each corner |
 | `make gds` | GDS, seal ring and metal fill |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, SDC per mode, scan chains, pinout and spare map, each read back by the tool that consumes it |
-| `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit in each of the seven SRAMs |
+| `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit in each of the seven SRAMs, with flop delays alone and with the slow and fast SDF |
+| `make clock-slew` | slew at every clock-network pin from the clock pads, each mode and corner |
+| `make fill-timing` | slow-corner setup in every mode with the GDS fill extracted as grounded wires |
 | `make signoff` | every stage from a clean build, the hand-off views, `signoff run`, and the checks of our own on the final layout |
 
 Each stage reruns when the content of its inputs changes (`tools/stamp.sh`).
@@ -151,7 +189,29 @@ clean builds (`r14_clean_build.rst`, `r16_clean_signoff.rst`), the metal fill
 (`r10_output_window.rst`), the IR drop (`ir_drop.rst`) and the final-netlist
 BIST (`bist_netlist.rst`).
 
-Known weaknesses:
+Revision 1.1 in run 17 leaves these open:
+
+- In bist the output hold misses by 0.495 ns at the slow corner, because one
+  leaf delay cannot serve both 10 ns and 8.333 ns. The tap on the leaf that
+  fixes it was checked at the clock-tree stage only.
+- The clock-network slew inside the trees is over the limit on long leaf nets
+  of the coefficient unit's gated tree (0.248 ns slow, 0.210 ns typical). A
+  repair of long clock nets at global route was tried and is not yet good
+  enough to go in.
+- The final-netlist BIST bench reads the status on the falls of
+  `out_clk_fwd`, where the falling-edge launch now changes the bus, and counts
+  one cycle short with the slow-corner SDF.
+- One net over its capacitance and one BIST clock buffer over its fanout.
+- Three mutants survive on the revision 1.1 RTL (28 of 30 killed overall and
+  19 of 20 in control logic), and the locked bench cannot get new tests in
+  this revision: `u_coeff.valid_c8` stuck at 1, which only keeps the
+  coefficient unit's clock gate open so that no output changes, and release
+  1.0's `fill_c1` and `state_read_c1` never reset.
+- At global route the worst core paths are now the interpolation partial
+  products (`fraction_c8` to `settle_high_c9`, -0.309 ns), which the
+  extraction after detailed routing reads above +0.42 ns.
+
+Known weaknesses of release 1.0:
 
 - The setup margin is thin: +0.114 ns in func and +0.123 ns in bist at the slow
   corner, on the coefficient unit's exponent and rate product stages. A denser
