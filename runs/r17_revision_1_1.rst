@@ -104,7 +104,10 @@ registers on the same ``core_clk``::
    fail port_skew/bist/slow_1p08V_125C/core_clk: 1.6861 ns (at most 0.5), u_output_if.out_data_q[1]$_DFFE_PN0P_/CLK at 4.531, mean 2.844; 44 of 44 port registers over
 
 They are clocked apart on purpose, so ``signoff/comal_odc.toml`` now lists
-them under ``[[timing.offset]]`` with the reason. The ``electrical`` check found
+them under ``[[timing.offset]]`` with the reason, and ``signoff run ... --only
+clocks`` on run 17 then passes (12 of 12 items, "44 listed registers are not
+held to the mean arrival"). ``gatesim`` (24 of 24) and ``power`` (5 of 5)
+passed as well. The ``electrical`` check found
 one net over its capacitance at the slow corner (``place13984/X``, 310.6 fF
 against 300, with the antenna diodes of the final stage) and the root buffer of
 the BIST controller's gated clock with a fanout of 16 against 8

@@ -81,7 +81,8 @@ without its DRC deck.
 
 Other figures of run 17: every sign-off check run passed except `slack` (the
 bist output hold above), `clocks` (the port skew of the falling-edge beat
-registers in bist and scan, now listed under `[[timing.offset]]`) and
+registers in bist and scan; with them listed under `[[timing.offset]]` the
+check passes on run 17) and
 `electrical` (one net at 310.6 fF against 300, and a BIST clock root buffer
 with a fanout of 16 against 8). Mutants 28 of 30 and 19 of 20, coverage 100%
 of lines and branches (bench on the revision 1.1 RTL). What was open is listed
