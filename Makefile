@@ -82,18 +82,27 @@ $(STAMPS)/eco: FORCE
 $(STAMPS)/final: FORCE
 	@tools/stamp.sh $@ flow/scripts/final.tcl flow/scripts/sram_loads.tcl $(STAGE_COMMON)
 
-# The out_clk_fwd leaf delay is measured at each corner in a session of its
-# own, because with several corners loaded the forwarded clock's latency mixes
-# them. The window is read again in every mode once the test modes are repaired.
+# The out_clk_fwd leaf delay and its bist tap are measured at each corner in
+# a session of their own, because with several corners loaded the forwarded
+# clock's latency mixes them. The func and bist sessions of a corner run side
+# by side on two threads each. The window is read again in every mode once the
+# test modes are repaired.
 WINDOW_MODES := func scan bist
+WINDOW_MEASURE_MODES := func bist
 WINDOW_CORNERS := slow typ fast
 
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/5_1_cts.log
 	for corner in $(WINDOW_CORNERS); do \
-		STEP=measure CORNER=$$corner $(OPENROAD) flow/scripts/output_window.tcl 2>&1 \
-			| tee $(BUILD)/5_2_window_measure_$$corner.log; \
+		for mode in $(WINDOW_MEASURE_MODES); do \
+			STEP=measure MODE=$$mode CORNER=$$corner openroad -exit -no_init -threads 2 flow/scripts/output_window.tcl \
+				> $(BUILD)/5_2_window_measure_$${mode}_$$corner.log 2>&1 & \
+		done; \
+		for mode in $(WINDOW_MEASURE_MODES); do \
+			wait -n || { echo "output window measure failed at $$corner" >&2; exit 1; }; \
+		done; \
+		grep -h " corner, " $(BUILD)/5_2_window_measure_*_$$corner.log; \
 	done
 	STEP=insert $(OPENROAD) flow/scripts/output_window.tcl 2>&1 | tee $(BUILD)/5_2_window_insert.log
 	MODE=bist $(OPENROAD) flow/scripts/test_hold.tcl 2>&1 | tee $(BUILD)/5_3_bist_hold.log

@@ -301,7 +301,7 @@ the slow one) and the same kind of output pad, in phase with ``out_clk`` apart
 from that delay. The receiver samples on the rising edge of
 ``out_clk_fwd`` that follows the launch, half a cycle later. With 10 pF on every
 pin, each bit is stable from 4.5 ns before to 1.0 ns after that edge (in
-``bist`` mode from 3.7 ns before to 1.0 ns after). ``out_data`` holds its last
+``bist`` mode from 3.3 ns before to 1.0 ns after, with a shorter leaf delay). ``out_data`` holds its last
 value between beats. The beats of a line leave in pixel order.
 
 In ``bist`` mode ``out_data[0]`` is done, ``out_data[1]`` pass and

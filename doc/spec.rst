@@ -526,15 +526,19 @@ in a session of its own, and inserts the best chain.
 In ``bist`` mode the tester reads the status levels on ``out_data[8:0]`` once
 done is high, and the bus keeps the 1.0 ns hold to ``out_clk_fwd``. The clocks
 run at 8.333 ns, so the falling edge comes 0.83 ns earlier in the cycle than at
-10 ns. With the functional leaf delay, hold in ``bist`` is 0.83 ns less than in
-``func`` and setup gains ``1.67 - 0.83 + (4.5 - R)`` for a receive setup ``R``.
-The largest ``R`` in 0.1 ns steps that keeps 0.3 ns of setup slack at every
-corner is 3.7 ns (2.0 ns in release 1.0), and the constraints use it. The same
-leaf leaves the slow-corner hold in ``bist`` at about -0.47 ns, so ``bist``
-needs a shorter leaf than ``func``. This is open in revision 1.1 (see the
-README's status). In ``scan`` mode the bus keeps the functional 4.5 ns and
-1.0 ns against the forwarded clock, with about 20 ns of slack on each side at
-20 MHz.
+10 ns, and with the functional leaf delay every bit would have 0.83 ns less
+hold than in ``func`` (-0.495 ns at the slow corner in run 17). The chain grows
+2.3 times from the fast corner to the slow one, so no single length keeps the
+``bist`` hold at the slow corner and the ``func`` setup at the fast one. A clock
+multiplexer ahead of the pad's driver therefore takes the whole chain in
+``func`` and ``scan`` and a tap after its sixth cell in ``bist``. Its select is
+the BIST enable decode of ``test_mode``, so case analysis leaves one timed path
+in each mode. The tap is as long as the slow-corner hold allows (3.49 ns,
++0.39 ns of hold), and at the fast corner the same tap gives 1.50 ns, which sets
+the receive setup: 3.3 ns is the largest value in 0.1 ns steps that keeps
+0.3 ns of setup slack there. These figures are from the clock-tree stage. In
+``scan`` mode the bus keeps the functional 4.5 ns and 1.0 ns against the
+forwarded clock, with about 20 ns of slack on each side at 20 MHz.
 
 FIFOs
 -----

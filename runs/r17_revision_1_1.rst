@@ -159,7 +159,10 @@ What is open after run 17
   run 17 and checked at the clock-tree stage only, in a build of its own:
   ``bist`` hold +0.386 / +1.500 / +2.059 ns and setup +1.091 / +0.571 / +0.383 ns
   with a 3.3 ns receive setup (slow / typical / fast), and ``func`` hold
-  +0.306 ns at the slow corner. It has not been routed.
+  +0.306 ns at the slow corner. It is in the flow from the commit after this
+  record, with the 3.3 ns receive setup in the ``bist`` constraints, and has
+  not been routed. Its report step was seen to fail with the whole chain on
+  the tap (``bist`` hold -0.508 ns at the slow corner).
 * The clock-network slew inside the trees (0.248 ns at the slow corner, on
   long leaf nets of the coefficient unit's gated tree across the position
   SRAM's band). A repair of long clock nets at global route halved the worst

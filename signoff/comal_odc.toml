@@ -63,11 +63,11 @@ name = ["out_data*", "out_valid"]
 modes = ["scan"]
 output_ns = [-1.0, 4.5]
 
-# BIST status: the tester reads levels after done, with a 3.7 ns receive setup.
+# BIST status: the tester reads levels after done, with a 3.3 ns receive setup.
 [[timing.port]]
 name = ["out_data*", "out_valid"]
 modes = ["bist"]
-output_ns = [-1.0, 3.7]
+output_ns = [-1.0, 3.3]
 
 [[inserted]]
 hold = { scan_en = 0, "u_scan_out_mux_*/S" = 0 }

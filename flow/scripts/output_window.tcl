@@ -1,6 +1,6 @@
 # Output window: delay on the out_clk_fwd leaf that centres the output bus in
-# the receiver's window (STEP is measure, insert or report; CORNER and MODE as
-# the step needs)
+# the receiver's window, with a shorter tap of it for bist (STEP is measure,
+# insert or report; MODE and CORNER as the step needs)
 
 source flow/scripts/common.tcl
 source flow/scripts/corners.tcl
@@ -9,11 +9,19 @@ set step $::env(STEP)
 set driver_cell sg13g2_buf_8
 set long_cell sg13g2_dlygate4sd3_1
 set short_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set trims {{0 0} {0 1} {0 2} {1 0} {1 1} {1 2} {2 0} {2 1} {2 2}}
 set most_long_cells 12
 set window_margin 0.3
 set leaf_slew_limit(slow) 0.185
 set leaf_slew_limit(typ) 0.150
 set leaf_slew_limit(fast) 0.150
+
+# The tap mux is named like the root muxes, so that the flow constraints,
+# which hold every u_*_clock_mux.u_mux/S at 0 while test_mode is left free,
+# time the full chain in the later stages as well.
+set tap_cell sg13g2_mux2_2
+set tap_mux u_fwd_clock_mux.u_mux
+set select_cell sg13g2_buf_4
 
 # Setup and hold slack of one output port, or nothing for a port without a
 # timed path
@@ -49,24 +57,25 @@ proc bus_window {} {
     return [list $setup $hold]
 }
 
-# One cell more ahead of an input pin of the leaf. The leaf's cells stand in
-# a line beside the leaf buffer, one 5 um slot each, so that the trial chains
-# see the wires that the legalized chain will have.
-proc add_leaf_cell {master name input} {
+# One cell more ahead of an input pin of the leaf, joined to its net by the
+# pin named in through. The leaf's cells stand in a line beside the leaf
+# buffer, one 5 um slot each, so that the trial chains see the wires that the
+# legalized chain will have.
+proc add_leaf_cell {master name input {through A}} {
     set block [ord::get_db_block]
     set net [$input getNet]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     $input disconnect
-    [$inst findITerm A] connect $net
+    [$inst findITerm $through] connect $net
     [$inst findITerm X] connect $output
     $input connect $output
     incr ::leaf_slots
     lassign [[$block findInst clkbuf_out_clk_fwd] getLocation] x y
     $inst setLocation [expr {$x + $::leaf_slots * 5 * [$block getDbUnitsPerMicron]}] $y
     $inst setPlacementStatus PLACED
-    return [$inst findITerm A]
+    return [$inst findITerm $through]
 }
 set leaf_slots 0
 
@@ -79,6 +88,61 @@ proc add_leaf_driver {} {
     return [add_leaf_cell $driver_cell out_clk_fwd_driver [[$block findInst u_pad_out_clk_fwd] findITerm c2p]]
 }
 
+# Tap select
+# No net keeps the name bist_mode after synthesis, so the decode is found as
+# the one net that reaches every SRAM BIST enable through buffers alone. The
+# leaf is about 0.8 mm from the decode gate, so the select gets a buffer of
+# its own beside that gate.
+proc add_tap_select {} {
+    global select_cell
+    set block [ord::get_db_block]
+    set decodes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match *_BIST_EN [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            }
+            if {$driver eq "NULL"} {
+                error "[$iterm getName] is driven by no cell"
+            }
+            dict set decodes [[$driver getNet] getName] $driver
+        }
+    }
+    if {[dict size $decodes] != 1} {
+        error "the SRAM BIST enables come from [dict size $decodes] decode nets ([dict keys $decodes]), one expected"
+    }
+    set decode [lindex [dict values $decodes] 0]
+    set decode_gate [$decode getInst]
+    puts "tap select from [[$decode getNet] getName], the output of [$decode_gate getName] ([[$decode_gate getMaster] getName])"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $select_cell] out_clk_fwd_select]
+    set net [odb::dbNet_create $block out_clk_fwd_select_net]
+    [$inst findITerm A] connect [$decode getNet]
+    [$inst findITerm X] connect $net
+    $inst setLocation {*}[$decode_gate getLocation]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# Tap mux ahead of the driver, with the chain on the input named in through
+# and the other input on the leaf buffer's net
+proc add_tap_mux {through} {
+    global tap_cell tap_mux
+    set block [ord::get_db_block]
+    set input [add_leaf_cell $tap_cell $tap_mux [add_leaf_driver] $through]
+    set mux [$input getInst]
+    set other [dict get {A0 A1 A1 A0} $through]
+    [$mux findITerm $other] connect [[[$block findInst clkbuf_out_clk_fwd] findITerm X] getNet]
+    [$mux findITerm S] connect [add_tap_select]
+    return $input
+}
+
 # Delay from the leaf buffer's output to the driver's input
 proc leaf_delay {} {
     set start [get_property [get_pins clkbuf_out_clk_fwd/X] arrival_max_rise]
@@ -86,18 +150,56 @@ proc leaf_delay {} {
     return [expr {$end - $start}]
 }
 
+# Expected leaf delay, setup and hold of one mode at one corner, for a count
+# of long cells and a count of each short cell
+proc expected {mode corner long trim} {
+    global measured short_cells
+    lassign $measured($mode,$corner,$long) delay setup hold
+    foreach cell $short_cells count $trim {
+        lassign $measured($mode,$corner,$cell) step_delay step_setup step_hold
+        set delay [expr {$delay + $count * $step_delay}]
+        set setup [expr {$setup + $count * $step_setup}]
+        set hold [expr {$hold + $count * $step_hold}]
+    }
+    return [list $delay $setup $hold]
+}
+
 if {$step eq "measure"} {
+    set mode $::env(MODE)
     set corner $::env(CORNER)
+    if {$mode ni {func bist}} {
+        error "the leaf is measured in func and bist, not $mode"
+    }
+    set table_file $reports/5_2_output_window_measure_${mode}_$corner.txt
+    file delete $table_file
     load_corners $build/5_1_cts.odb $corner
     set_routing
     set ::clock_tree_built 1
-    read_sdc flow/sdc/comal_odc_func.sdc
-    set table [open $reports/5_2_output_window_measure_$corner.txt w]
+    read_sdc flow/sdc/comal_odc_$mode.sdc
+    set table [open $table_file w]
+
+    # Mux
+    # func times the trial chains through A0 and bist through A1, each with
+    # the select that test_mode gives it.
+    set input [add_tap_mux [dict get {func A0 bist A1} $mode]]
+    estimate_parasitics -placement
+    set select [sta::pin_sim_logic_value [get_pins $tap_mux/S]]
+    if {$select ne [dict get {func 0 bist 1} $mode]} {
+        error "the tap select is $select in $mode"
+    }
+
+    # Receive setup
+    # bist is measured with no receive setup, and the insert step chooses it.
+    # The constraints' own value is kept in the table.
+    if {$mode eq "bist"} {
+        set with_receive [lindex [bus_window] 0 0]
+        set_output_delay -clock out_clk_fwd -max 0.0 [get_ports {out_data[*] out_valid}]
+        puts $table [format "receive\t%.4f" [expr {[lindex [bus_window] 0 0] - $with_receive}]]
+    }
 
     # Window for each length of the long-cell chain
     # Each new cell goes in at the head of the chain. The trial leaf stays in
     # this session, which writes no database.
-    set input [add_leaf_driver]
     for {set count 0} {$count <= $most_long_cells} {incr count} {
         if {$count > 0} {
             set input [add_leaf_cell $long_cell out_clk_fwd_trial_$count $input]
@@ -105,8 +207,8 @@ if {$step eq "measure"} {
         estimate_parasitics -placement
         lassign [bus_window] setup hold
         puts $table [format "chain\t%d\t%.4f\t%.4f\t%.4f" $count [leaf_delay] [lindex $setup 0] [lindex $hold 0]]
-        puts [format "%s corner, %2d long cells: leaf delay %.3f ns, setup %+.3f (%s), hold %+.3f (%s)" \
-            $corner $count [leaf_delay] {*}$setup {*}$hold]
+        puts [format "%s %s corner, %2d long cells: leaf delay %.3f ns, setup %+.3f (%s), hold %+.3f (%s)" \
+            $mode $corner $count [leaf_delay] {*}$setup {*}$hold]
     }
 
     # Steps of the short cells at the head of the chain
@@ -117,7 +219,7 @@ if {$step eq "measure"} {
         lassign [bus_window] setup hold
         set steps [lmap value [list [leaf_delay] [lindex $setup 0] [lindex $hold 0]] base $before {expr {$value - $base}}]
         puts $table [format "step\t%s\t%.4f\t%.4f\t%.4f" $cell {*}$steps]
-        puts [format "%s corner, %s: %.3f ns more leaf delay, setup %+.3f, hold %+.3f" $corner $cell {*}$steps]
+        puts [format "%s %s corner, %s: %.3f ns more leaf delay, setup %+.3f, hold %+.3f" $mode $corner $cell {*}$steps]
     }
     close $table
 } elseif {$step eq "insert"} {
@@ -125,78 +227,152 @@ if {$step eq "measure"} {
     set_routing
 
     # Measured chains and steps
-    foreach corner {slow typ fast} {
-        set file $reports/5_2_output_window_measure_$corner.txt
-        set lines [split [string trim [read [open $file]]] "\n"]
-        set wanted {}
-        for {set count 0} {$count <= $most_long_cells} {incr count} {
-            lappend wanted [list chain $count]
-        }
-        foreach cell $short_cells {
-            lappend wanted [list step $cell]
-        }
-        if {[llength $lines] != [llength $wanted]} {
-            error "$file holds [llength $lines] lines, [llength $wanted] expected"
-        }
-        foreach line $lines key $wanted {
-            if {![regexp {^(\S+)\t(\S+)\t(-?[0-9.]+)\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> kind name delay setup hold]
-                || [list $kind $name] ne $key} {
-                error "unparsed line in $file: $line"
+    foreach mode {func bist} {
+        foreach corner {slow typ fast} {
+            set file $reports/5_2_output_window_measure_${mode}_$corner.txt
+            set channel [open $file]
+            set lines [split [string trim [read $channel]] "\n"]
+            close $channel
+            if {$mode eq "bist"} {
+                if {![regexp {^receive\t(-?[0-9.]+)$} [lindex $lines 0] -> constrained_receive]} {
+                    error "unparsed line in $file: [lindex $lines 0]"
+                }
+                set lines [lrange $lines 1 end]
             }
-            set measured($corner,$name) [list $delay $setup $hold]
+            set wanted {}
+            for {set count 0} {$count <= $most_long_cells} {incr count} {
+                lappend wanted [list chain $count]
+            }
+            foreach cell $short_cells {
+                lappend wanted [list step $cell]
+            }
+            if {[llength $lines] != [llength $wanted]} {
+                error "$file holds [llength $lines] window lines, [llength $wanted] expected"
+            }
+            foreach line $lines key $wanted {
+                if {![regexp {^(\S+)\t(\S+)\t(-?[0-9.]+)\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> kind name delay setup hold]
+                    || [list $kind $name] ne $key} {
+                    error "unparsed line in $file: $line"
+                }
+                set measured($mode,$corner,$name) [list $delay $setup $hold]
+            }
         }
     }
 
-    # Chain
-    # Long cells set the delay and at most two of each short cell trim it. The
-    # chain kept is the one whose worst slack over both checks and every corner
-    # is largest. It cannot centre every corner at once, because the chain
-    # grows about 2.3 times from the fast corner to the slow one, while the
-    # centre of the window moves by about 1.3 times.
+    # Tap
+    # The tap is the head of the chain, up to the cell whose output goes to
+    # the mux's A1. It must keep the hold margin at every corner. Its receive
+    # setup is then the largest in 0.1 ns steps that keeps the setup margin at
+    # every corner, and of the taps that allow the same value the one with the
+    # largest worst slack is kept.
     set best ""
     for {set long 0} {$long <= $most_long_cells} {incr long} {
-        foreach trim {{0 0} {0 1} {0 2} {1 0} {1 1} {1 2} {2 0} {2 1} {2 2}} {
+        foreach trim $trims {
+            set worst_setup ""
+            set worst_hold ""
+            foreach corner {slow typ fast} {
+                lassign [expected bist $corner $long $trim] delay setup hold
+                if {$worst_setup eq "" || $setup < $worst_setup} {
+                    set worst_setup $setup
+                }
+                if {$worst_hold eq "" || $hold < $worst_hold} {
+                    set worst_hold $hold
+                }
+            }
+            if {$worst_hold < $window_margin} {
+                continue
+            }
+            set receive [expr {floor(($worst_setup - $window_margin) * 10 + 1e-6) / 10.0}]
+            set margin [expr {min($worst_hold, $worst_setup - $receive)}]
+            if {$best eq "" || $receive > [lindex $best 0] + 0.01
+                || ($receive > [lindex $best 0] - 0.01 && $margin > [lindex $best 1] + 0.001)} {
+                set best [list $receive $margin $long $trim]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no tap keeps $window_margin ns of bist hold at every corner"
+    }
+    lassign $best receive tap_margin tap_long tap_trim
+    if {$tap_long == $most_long_cells} {
+        error "the bist tap wants $most_long_cells long delay cells or more, the end of the measured table"
+    }
+    if {$receive < 0.1} {
+        error [format "the bist tap leaves %.1f ns of receive setup" $receive]
+    }
+
+    # Chain
+    # The cells after the tap complete the func chain. Long cells set the delay
+    # and at most two of each short cell trim it. The chain kept is the one
+    # whose worst func slack over both checks and every corner is largest. It
+    # cannot centre every corner at once, because the chain grows about 2.3
+    # times from the fast corner to the slow one, while the centre of the
+    # window moves by about 1.3 times. The same spread is why bist, whose
+    # window is 0.83 ns earlier, needs a tap of its own.
+    set best ""
+    for {set long $tap_long} {$long <= $most_long_cells} {incr long} {
+        foreach trim $trims {
+            set total [lmap tap_count $tap_trim count $trim {expr {$tap_count + $count}}]
             set margin ""
             foreach corner {slow typ fast} {
-                lassign $measured($corner,$long) delay setup hold
-                foreach cell $short_cells count $trim {
-                    lassign $measured($corner,$cell) step_delay step_setup step_hold
-                    set delay [expr {$delay + $count * $step_delay}]
-                    set setup [expr {$setup + $count * $step_setup}]
-                    set hold [expr {$hold + $count * $step_hold}]
-                }
-                set expected($corner) [list $delay $setup $hold]
+                lassign [expected func $corner $long $total] delay setup hold
                 set worst [expr {min($setup, $hold)}]
                 if {$margin eq "" || $worst < $margin} {
                     set margin $worst
                 }
             }
             if {$best eq "" || $margin > [lindex $best 0] + 0.001} {
-                set best [list $margin $long $trim [array get expected]]
+                set best [list $margin $long $trim $total]
             }
         }
     }
-    lassign $best margin long trim estimates
+    lassign $best margin long trim total
     if {$long == $most_long_cells} {
         error "the window wants $most_long_cells long delay cells or more, the end of the measured table"
     }
-    set chain [lrepeat $long $long_cell]
+    set tap_chain [lrepeat $tap_long $long_cell]
+    foreach cell $short_cells count $tap_trim {
+        lappend tap_chain {*}[lrepeat $count $cell]
+    }
+    set chain $tap_chain
+    lappend chain {*}[lrepeat [expr {$long - $tap_long}] $long_cell]
     foreach cell $short_cells count $trim {
         lappend chain {*}[lrepeat $count $cell]
     }
-    puts [format "out_clk_fwd leaf: %d delay cells (%s), worst expected slack %+.3f ns" \
+    puts [format "out_clk_fwd leaf: %d delay cells (%s), worst expected func slack %+.3f ns" \
         [llength $chain] [join $chain " "] $margin]
-    array set expected $estimates
+    puts [format "bist tap after %d cells: %.1f ns receive setup, worst expected bist slack %+.3f ns" \
+        [llength $tap_chain] $receive $tap_margin]
     foreach corner {slow typ fast} {
-        puts [format "  %s corner: leaf delay %.3f ns, setup %+.3f, hold %+.3f expected" $corner {*}$expected($corner)]
+        lassign [expected func $corner $long $total] delay setup hold
+        lassign [expected bist $corner $tap_long $tap_trim] tap_delay tap_setup tap_hold
+        puts [format "  %s corner: func leaf %.3f ns, setup %+.3f, hold %+.3f; bist leaf %.3f ns, setup %+.3f, hold %+.3f expected" \
+            $corner $delay $setup $hold $tap_delay [expr {$tap_setup - $receive}] $tap_hold]
+    }
+    if {$constrained_receive > $receive + 0.001} {
+        error [format "the bist constraints use a %.2f ns receive setup, the tap allows %.1f ns" \
+            $constrained_receive $receive]
+    } elseif {$constrained_receive < $receive - 0.001} {
+        puts [format "the bist constraints use a %.2f ns receive setup, the tap would allow %.1f ns" \
+            $constrained_receive $receive]
     }
 
     # Leaf
-    set input [add_leaf_driver]
-    set index 0
-    foreach cell $chain {
-        set input [add_leaf_cell $cell out_clk_fwd_delay_[incr index] $input]
+    # The chain is built from the mux back to the leaf buffer, numbered from
+    # the head, and A1 then moves to the net where the tap's cells end.
+    set input [add_tap_mux A0]
+    set tap_input $input
+    set index [llength $chain]
+    foreach cell [lreverse $chain] {
+        set input [add_leaf_cell $cell out_clk_fwd_delay_$index $input]
+        if {$index == [llength $tap_chain] + 1} {
+            set tap_input $input
+        }
+        incr index -1
     }
+    set tap_pin [[[ord::get_db_block] findInst $tap_mux] findITerm A1]
+    $tap_pin disconnect
+    $tap_pin connect [$tap_input getNet]
     global_connect
     detailed_placement
     check_placement -verbose
@@ -249,11 +425,36 @@ if {$step eq "measure"} {
         $mode $corner {*}[lindex $setups 0] {*}[lindex $setups end] {*}[lindex $holds 0] {*}[lindex $holds end] \
         [llength $setups]]
 
+    # Tap select
+    # Case analysis on test_mode must reach the select, so that only the
+    # mode's own input of the mux is timed: A1 in bist, A0 otherwise.
+    set mux [$block findInst $tap_mux]
+    set tap ""
+    if {$mux eq "NULL"} {
+        lappend failures "the out_clk_fwd leaf has no tap mux"
+    } else {
+        set wanted [expr {$mode eq "bist" ? "A1" : "A0"}]
+        set select [sta::pin_sim_logic_value [get_pins $tap_mux/S]]
+        if {$select ne [expr {$mode eq "bist" ? 1 : 0}]} {
+            lappend failures "the tap select is $select"
+        }
+        foreach input {A0 A1} {
+            set edges [get_timing_edges -from [get_pins $tap_mux/$input] -to [get_pins $tap_mux/X]]
+            set timed [expr {[llength $edges] == 1 && ![[lindex $edges 0] is_disabled_constant]}]
+            if {$timed != ($input eq $wanted)} {
+                lappend failures "the tap mux input $input is [expr {$timed ? {timed} : {not timed}}]"
+            }
+        }
+        set tap [[[[$mux findITerm A1] getNet] getFirstOutput] getName]
+    }
+
     # Leaf path slew
     set leaf_pins {}
-    foreach pattern {clkbuf_out_clk_fwd out_clk_fwd_delay_* out_clk_fwd_driver} {
+    foreach pattern [list clkbuf_out_clk_fwd out_clk_fwd_delay_* $tap_mux out_clk_fwd_driver] {
         foreach cell [get_cells -quiet $pattern] {
-            lappend leaf_pins [get_pins [get_full_name $cell]/A] [get_pins [get_full_name $cell]/X]
+            foreach pin {A A0 A1 X} {
+                lappend leaf_pins {*}[get_pins -quiet [get_full_name $cell]/$pin]
+            }
         }
     }
     lappend leaf_pins [get_pins u_pad_out_clk_fwd/c2p]
@@ -276,8 +477,8 @@ if {$step eq "measure"} {
     } else {
         set delay [leaf_delay]
     }
-    puts [format "out_clk_fwd leaf %s %s: %d delay cells, leaf delay %.3f ns, worst slew %.0f ps (%s) over %d pins" \
-        $mode $corner [llength [get_cells -quiet out_clk_fwd_delay_*]] $delay [expr {$worst_slew * 1000}] \
+    puts [format "out_clk_fwd leaf %s %s: %d delay cells, bist tap at %s, leaf delay %.3f ns, worst slew %.0f ps (%s) over %d pins" \
+        $mode $corner [llength [get_cells -quiet out_clk_fwd_delay_*]] $tap $delay [expr {$worst_slew * 1000}] \
         $worst_pin [llength $leaf_pins]]
 
     foreach failure $failures {

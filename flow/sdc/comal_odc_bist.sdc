@@ -37,11 +37,12 @@ set_max_delay 8.333 -ignore_clock_latency -from $data_inputs
 set_false_path -hold -from $data_inputs
 # The tester reads done, pass and the fail bits on out_data[8:0] as levels once
 # done has risen. The bus is timed against the forwarded clock with the
-# functional hold, and with a 3.7 ns receive setup in place of 4.5 ns. At
-# 8.333 ns the half-cycle launch leaves 0.83 ns less on each side of the bus
-# than at 10 ns, with the same out_clk_fwd leaf delay, and 3.7 ns is the
-# longest receive setup that keeps 0.3 ns of slack at every corner.
-set_output_delay -clock out_clk_fwd -max 3.7 $data_outputs
+# functional hold, and with a 3.3 ns receive setup in place of 4.5 ns. At
+# 8.333 ns the falling edge comes 0.83 ns earlier than at 10 ns, so test_mode
+# switches out_clk_fwd to a shorter tap of its leaf delay, which keeps the
+# hold. 3.3 ns is the longest receive setup, in 0.1 ns steps, that keeps 0.3 ns
+# of slack at every corner with that tap.
+set_output_delay -clock out_clk_fwd -max 3.3 $data_outputs
 set_output_delay -clock out_clk_fwd -min -1.0 $data_outputs
 
 # Reset
