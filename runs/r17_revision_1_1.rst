@@ -17,6 +17,9 @@ The clock-tree stage stopped, as its window report is meant to, on the
    Error: output_window.tcl, 291 output window bist slow: 44 failures
    make: *** [Makefile:98: build/comal_odc/5_cts.odb] Error 1
 
+The final GDS of run 17, with seal ring and fill, is ``layout_r17.png``
+(``flow/scripts/layout_png.py`` at 640 pixels).
+
 Core setup at global route
 --------------------------
 
