@@ -139,19 +139,23 @@ Checks of our own
        bits each
    * - four-state, floorplan, spares, decap, TopMetal2 spacing
      - PASS (decap 10.35%)
-   * - BIST with the slow-corner SDF
-     - the clean run gives BIST PASS and each SRAM's stuck-at bit sets only its
-       own fail bit, but every run FAILs on the cycle count (20485 against the
-       RTL's 20486)
+   * - BIST with the slow-corner and the fast-corner SDF
+     - at both corners the clean run gives BIST PASS and each SRAM's stuck-at
+       bit sets only its own fail bit, but every run FAILs on the cycle count
+       (20485 against the RTL's 20486)
 
 The BIST bench reads the status on the falls of ``out_clk_fwd`` and counts
 cycles from a latency that it takes from the first fall during reset. With the
 leaf delay that latency is 13.131 ns at the slow corner, more than a core
 period, and the falling-edge launch now changes the bus close to those falls,
 so the count comes out one short. The status itself is right in all eight
-runs. The bench has to read on the rising edge of ``out_clk_fwd``, as the
-receiver does. The fast-corner and zero-delay BIST runs had not finished when
-this record was written.
+runs. The fast-corner runs give the same picture: the status is right in all eight
+runs and every count is 20485. The RTL reference run of the same bench counts
+20486, and there the falling-edge register changes the bus exactly at the fall
+of ``out_clk_fwd`` that the bench reads, so the two counts differ by the edge
+that the bench reads on, not by the BIST. The bench has to read on the rising
+edge of ``out_clk_fwd``, as the receiver does. The zero-delay BIST run was not
+made on run 17.
 
 What is open after run 17
 -------------------------

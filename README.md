@@ -75,7 +75,7 @@ without its DRC deck.
 | Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | hold +0.039 ns (fast), setup +0.197 ns (slow), delay chains on every bit | setup +1.702 / +0.858 / +0.469, hold +0.343 / +1.787 / +2.543 ns (slow / typ / fast), no delay cell (met) |
 | Output window in bist | 1.0 ns hold, largest receive setup | 2.0 ns receive setup | 3.7 ns receive setup; hold -0.495 ns at the slow corner (missed). The tap on the leaf for bist, committed after run 17, gives a 3.3 ns receive setup and +0.386 ns hold at the clock-tree stage; not routed yet |
 | Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | pad nets 0.491 ns typical, 0.815 ns slow | pad nets within the limits; 0.210 ns typical and 0.248 ns slow inside the coefficient unit's gated tree (missed) |
-| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | slow: status right in all 8 runs, cycle count one short, so the runs fail (bench reads on the wrong edge); fast not finished |
+| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | slow and fast: status right in all 8 runs, but the cycle count is one short, so the runs fail (the bench reads on the falling edge of `out_clk_fwd`, where the bus now changes) |
 | Latency | at most 24 core cycles | 21.4 | 22.2 (bench) |
 | Sender rules at the input FIFO's output | the case generator rejects a breaking stream | not checked | 600 core cycles after `INIT_VOLTAGE`; the review's stream is rejected, the locked cases pass |
 
