@@ -110,7 +110,9 @@ They are clocked apart on purpose, so ``signoff/comal_odc.toml`` now lists
 them under ``[[timing.offset]]`` with the reason, and ``signoff run ... --only
 clocks`` on run 17 then passes (12 of 12 items, "44 listed registers are not
 held to the mean arrival"). ``gatesim`` (24 of 24) and ``power`` (5 of 5)
-passed as well. The ``electrical`` check found
+passed as well, and so did ``routing``, ``rtl`` and ``ir`` (VDD 1.10%,
+13.2 mV, and VSS 0.77%, 9.2 mV, at the workload). ``lvs``, ``goals``,
+``levels`` and ``faults`` had not finished when this record was written. The ``electrical`` check found
 one net over its capacitance at the slow corner (``place13984/X``, 310.6 fF
 against 300, with the antenna diodes of the final stage) and the root buffer of
 the BIST controller's gated clock with a fanout of 16 against 8
