@@ -127,7 +127,7 @@ the reference model's checks, a four-state run of the RTL, the bench with
 coverage and mutants through the sign-off command, the cell count, synthesis
 and the flow through placement, the early sign-off run on the placed database,
 the floorplan check and the scan shift simulation. From a clean checkout with an
-empty home folder it took 15 min 59 s on a loaded machine (commit 1820ad2).
+empty home folder it took 14 min 3 s on a loaded machine (commit 51f5233).
 
 | Target | What it does |
 |---|---|
