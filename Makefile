@@ -71,7 +71,7 @@ size: $(BUILD)/1_synth.odb
 STAGE_COMMON := $(COMMON) flow/scripts/corners.tcl flow/scripts/clock_report.tcl $(SDC)
 
 $(STAMPS)/cts: FORCE
-	@tools/stamp.sh $@ flow/scripts/cts.tcl flow/scripts/clock_pads.tcl flow/scripts/output_window.tcl flow/scripts/test_hold.tcl $(STAGE_COMMON)
+	@tools/stamp.sh $@ flow/scripts/cts.tcl flow/scripts/clock_pads.tcl flow/scripts/clock_nets.tcl flow/scripts/output_window.tcl flow/scripts/test_hold.tcl $(STAGE_COMMON)
 
 $(STAMPS)/route: FORCE
 	@tools/stamp.sh $@ flow/scripts/route.tcl flow/scripts/test_hold.tcl flow/scripts/detail_route.tcl $(STAGE_COMMON)
@@ -230,7 +230,7 @@ FINAL := $(BUILD)/6_final
 
 signoff: gds handoff
 	@failed=""; \
-	$(SIGNOFF) --out build/signoff || failed="$$failed sign-off"; \
+	$(SIGNOFF) --record --out build/signoff || failed="$$failed sign-off"; \
 	openroad -exit -no_init -threads $(THREADS) -python flow/scripts/check_floorplan.py $(FINAL).odb || failed="$$failed floorplan"; \
 	COMAL_BUILD=$(BUILD) python3 tools/scan_shift.py --odb $(FINAL).odb --work build/scan_final || failed="$$failed scan-shift"; \
 	tests/four_state/run.sh build/four_state || failed="$$failed four-state"; \

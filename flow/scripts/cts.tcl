@@ -91,6 +91,9 @@ $fwd_buffer setLocation $pad_x [expr {round(($core_high - 10) * $dbu)}]
 $fwd_buffer setPlacementStatus PLACED
 global_connect
 
+# Clock nets over fanout 8 or across an SRAM
+source flow/scripts/clock_nets.tcl
+
 # Legalization
 detailed_placement
 

@@ -27,8 +27,11 @@ set output_paths [hold_output_paths]
 # Wires found by the router are longer than placement estimated, so slew and
 # setup are repaired again here, then hold at the fast corner. The slew margin
 # covers the SRAM inputs, whose limit is 20% lower at the typical corner than
-# at the slow one, and the typical corner is not loaded here.
-repair_design -slew_margin 20 -cap_margin 10
+# at the slow one, and the typical corner is not loaded here. The capacitance
+# margin is 20%: in run 17, with 10%, one net passed here and was extracted at
+# 310.6 fF against its driver's 300 fF limit at the slow corner (place13984,
+# a sg13g2_buf_1 driving 940 um of wire).
+repair_design -slew_margin 20 -cap_margin 20
 
 # Clock pin slew
 # The tree builder hangs a few registers straight on a trunk net, and at the

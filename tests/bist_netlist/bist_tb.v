@@ -141,16 +141,18 @@ module bist_tb;
     always @(posedge out_clk_fwd) if (rst_n) forwarded_edges = forwarded_edges + 1;
 
     // Forwarded clock latency
-    // With routed delays out_clk_fwd falls up to about a period after core_clk
-    // (pads and clock tree), so the status is read on the falls of out_clk_fwd,
-    // where the tester reads it, and each is counted as the core_clk fall one
-    // latency earlier. core_clk first falls at one period, and the latency is
-    // taken from the first fall of out_clk_fwd from 1 to 0.
+    // The beat registers launch on the falling edge and the receiver takes
+    // each beat on a rising edge of out_clk_fwd, so the status is read there,
+    // as the tester reads it. With routed delays out_clk_fwd rises up to about
+    // a period after core_clk (pads, clock tree and the bist tap on the
+    // forwarded leaf), so each rise is counted as the core_clk rise one
+    // latency earlier. core_clk first rises at half a period, and the latency
+    // is taken from the first rise of out_clk_fwd from 0 to 1.
     realtime forward_latency = -1.0;
     reg forward_level = 1'bx;
     always @(out_clk_fwd) begin
-        if (forward_level === 1'b1 && out_clk_fwd === 1'b0 && forward_latency < 0.0) begin
-            forward_latency = $realtime - CORE_PERIOD;
+        if (forward_level === 1'b0 && out_clk_fwd === 1'b1 && forward_latency < 0.0) begin
+            forward_latency = $realtime - CORE_PERIOD / 2;
             if (forward_latency < 1.0e-6 && forward_latency > -1.0e-6)
                 forward_latency = 0.0;
         end
@@ -207,11 +209,11 @@ module bist_tb;
         rst_n = 1'b1;
         released = $realtime;
         if (forward_latency < 0.0)
-            reason = "no fall of out_clk_fwd during reset";
+            reason = "no rise of out_clk_fwd during reset";
 
         // Wait for done
         while (status[0] !== 1'b1 && cycles < MAX_CYCLES && reason == "") begin
-            @(negedge out_clk_fwd);
+            @(posedge out_clk_fwd);
             if ($realtime - forward_latency > released) begin
                 cycles = cycles + 1;
                 status = out_data[8:0];
@@ -228,7 +230,7 @@ module bist_tb;
 
         // Status must hold after done
         repeat (HOLD_CYCLES) begin
-            @(negedge out_clk_fwd);
+            @(posedge out_clk_fwd);
             if (out_data[8:0] !== status)
                 wrong = wrong + 1;
         end
