@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route eco final gds handoff bist-netlist fill-timing clock-slew all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route eco final gds handoff bist-netlist fill-timing clock-slew output-window all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -215,6 +215,25 @@ bist-netlist: $(BUILD)/6_final.odb
 clock-slew: $(BUILD)/6_final.odb
 	COMAL_BUILD=$(BUILD) python3 tools/clock_slew.py --work build/clock_slew
 
+# Output window on the final layout: every bit at least +0.3 ns of setup and
+# hold at every corner in every mode, each mode and corner in a session of its own
+output-window: $(BUILD)/6_final.odb
+	@failed=""; \
+	for corner in $(WINDOW_CORNERS); do \
+		for mode in $(WINDOW_MODES); do \
+			STEP=final MODE=$$mode CORNER=$$corner COMAL_BUILD=$(BUILD) openroad -exit -no_init -threads 2 \
+				flow/scripts/output_window.tcl > build/output_window_$${mode}_$$corner.log 2>&1 & \
+		done; \
+		for mode in $(WINDOW_MODES); do wait -n || true; done; \
+		for mode in $(WINDOW_MODES); do \
+			grep -h "^output window\|^  " build/output_window_$${mode}_$$corner.log || true; \
+			grep -q "^output window final $$mode $$corner: PASS" build/output_window_$${mode}_$$corner.log \
+				|| failed="$$failed $$mode/$$corner"; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "output window failed:$$failed" >&2; exit 1; fi; \
+	echo "output window: PASS in every mode at every corner"
+
 # Slow-corner setup in every mode with the GDS fill extracted as grounded wires
 fill-timing: $(BUILD)/6_final.gds
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing
@@ -239,6 +258,7 @@ signoff: gds handoff
 	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing || failed="$$failed fill-timing"; \
 	COMAL_BUILD=$(BUILD) python3 tools/clock_slew.py --work build/clock_slew || failed="$$failed clock-slew"; \
+	$(MAKE) --no-print-directory output-window || failed="$$failed output-window"; \
 	tests/bist_netlist/run.sh --jobs 4 $(FINAL).v build/bist_netlist all || failed="$$failed bist"; \
 	tests/bist_netlist/run.sh --corner slow --jobs 4 $(FINAL).v build/bist_netlist_slow all || failed="$$failed bist-slow"; \
 	tests/bist_netlist/run.sh --corner fast --jobs 4 $(FINAL).v build/bist_netlist_fast all || failed="$$failed bist-fast"; \

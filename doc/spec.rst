@@ -90,6 +90,25 @@ builder puts at most 8 sinks in a leaf cluster of at most 60 um, because the
 library limits every cell to a fanout of 8, and it rebuffers trunks every
 100 um with ``sg13g2_buf_16`` at the root.
 
+The tree builder puts each branch buffer at the middle of its loads. Where that
+middle lies inside an SRAM band, legalization moves the buffer to the band's
+edge, and its wire then crosses the SRAM to the far leaves; a few upper branch
+nets also fan out 400 to 700 um in several directions. In run 17 these nets
+left 30 leaf-buffer inputs over 185 ps at the slow corner (worst 0.248 ns), and
+the memory BIST tree's first buffer drove 16 buffers. Right after the tree
+builder, each clock net that is not a pad net, a port register's leaf or the
+``out_clk_fwd`` leaf is mended: a net with more than 8 loads is split into
+equal groups behind new ``sg13g2_buf_16`` cells; loads over 200 um from their
+driver are grouped (all within 150 um of the farthest one) and each group of
+two or more gets one ``sg13g2_buf_16`` at its middle; a lone load over 300 um
+away gets a repeater halfway. On run 17's placement this took the clock pins
+over 150 ps in the placement estimate, before legalization and repair, from
+110 to 31: 16 at the output beat registers' clock inverters (up to 0.305 ns,
+as before the mending; run 17's final layout had them within the limit) and 15
+elsewhere (worst 0.383 to 0.247 ns). Without the mending this estimate reads
+0.383 ns at worst where run 17's final layout read 0.248 ns, so it is a
+comparison between placements, not a sign-off figure.
+
 The ``out_clk_fwd`` pad hangs on a leaf buffer of its own beside the output
 registers' leaves, followed by the leaf delay that centres the output window
 (section "Output"). Nothing else is on that leaf, so the delay moves only the
@@ -536,7 +555,16 @@ the BIST enable decode of ``test_mode``, so case analysis leaves one timed path
 in each mode. The tap is as long as the slow-corner hold allows (3.49 ns,
 +0.39 ns of hold), and at the fast corner the same tap gives 1.50 ns, which sets
 the receive setup: 3.3 ns is the largest value in 0.1 ns steps that keeps
-0.3 ns of setup slack there. These figures are from the clock-tree stage. In
+0.3 ns of setup slack there. These figures are from the clock-tree stage.
+
+The clock-tree stage reports the window with the placement estimate and stops
+the flow if a bit has under +0.25 ns there. That estimate is not the sign-off
+figure: run 17 read the worst func hold at +0.354 ns there and at +0.343 ns at
+sign-off, and the first build of the tap read +0.295 ns there. The +0.3 ns
+target is held on the final layout by ``make output-window``, which
+``make signoff`` runs in every mode at each corner, each in a session of its
+own with that corner's extraction. On run 17, which has no tap, it fails on
+the bist hold (-0.495 ns at the slow corner) and on the missing tap mux. In
 ``scan`` mode the bus keeps the functional 4.5 ns and 1.0 ns against the
 forwarded clock, with about 20 ns of slack on each side at 20 MHz.
 
@@ -874,6 +902,11 @@ The final layout gets these checks of our own, besides the sign-off command.
        or over 185 ps at the slow corner, in any mode
    * - fill timing
      - slow-corner setup with the fill extracted is below 0 ns in any mode
+   * - output window (``flow/scripts/output_window.tcl``, step ``final``)
+     - an ``out_data`` or ``out_valid`` bit has under +0.3 ns of setup or hold
+       slack to ``out_clk_fwd`` at any corner in any mode with the final
+       extraction, the bist tap mux is missing or times the wrong input, or a
+       pin of the forwarded leaf is over its slew limit
    * - ``tools/check_spares.py``
      - a point of the core outside the keep-out lies more than 150 um from a
        complete spare set

@@ -1,6 +1,6 @@
 # Output window: delay on the out_clk_fwd leaf that centres the output bus in
 # the receiver's window, with a shorter tap of it for bist (STEP is measure,
-# insert or report; MODE and CORNER as the step needs)
+# insert, report or final; MODE and CORNER as the step needs)
 
 source flow/scripts/common.tcl
 source flow/scripts/corners.tcl
@@ -12,6 +12,12 @@ set short_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set trims {{0 0} {0 1} {0 2} {1 0} {1 1} {1 2} {2 0} {2 1} {2 2}}
 set most_long_cells 12
 set window_margin 0.3
+# The report after the trees reads the placement estimate, which is not the
+# sign-off figure: run 17 read func hold +0.354 ns there and +0.343 ns at
+# sign-off, and a later trial read +0.295 ns there. That step fails under
+# stage_margin, and the final step holds the target window_margin on the
+# final layout with its extracted parasitics.
+set stage_margin 0.25
 set leaf_slew_limit(slow) 0.185
 set leaf_slew_limit(typ) 0.150
 set leaf_slew_limit(fast) 0.150
@@ -377,19 +383,40 @@ if {$step eq "measure"} {
     detailed_placement
     check_placement -verbose
     write_db $build/5_cts.odb
-} elseif {$step eq "report"} {
+} elseif {$step in {report final}} {
     set mode $::env(MODE)
     set corner $::env(CORNER)
-    load_corners $build/5_cts.odb $corner
-    set_routing
-    set ::clock_tree_built 1
-    read_sdc flow/sdc/comal_odc_$mode.sdc
-    estimate_parasitics -placement
+    if {$mode ni {func scan bist} || $corner ni {slow typ fast}} {
+        error "no such mode or corner: $mode $corner"
+    }
+    if {$step eq "report"} {
+        load_corners $build/5_cts.odb $corner
+        set_routing
+        set ::clock_tree_built 1
+        read_sdc flow/sdc/comal_odc_$mode.sdc
+        estimate_parasitics -placement
+        set margin $stage_margin
+        set report_file $reports/5_4_output_window_${mode}_$corner.rpt
+    } else {
+        # Final layout, its extraction at the corner as sign-off scales it
+        set spef [dict get [list slow $build/6_final_slow.spef typ $build/6_final.spef fast $build/6_final_fast.spef] $corner]
+        foreach file [list $build/6_final.odb $spef] {
+            if {![file isfile $file]} {
+                error "no file $file"
+            }
+        }
+        load_corners $build/6_final.odb $corner
+        set ::clock_tree_built 1
+        read_sdc flow/sdc/comal_odc_$mode.sdc
+        read_spef $spef
+        set margin $window_margin
+        set report_file $reports/6_output_window_${mode}_$corner.rpt
+    }
     set block [ord::get_db_block]
     set failures {}
 
     # Per-bit window
-    set report [open $reports/5_4_output_window_${mode}_$corner.rpt w]
+    set report [open $report_file w]
     puts $report [format "%-14s %8s %8s" port setup hold]
     set setups {}
     set holds {}
@@ -408,8 +435,8 @@ if {$step eq "measure"} {
         lassign $slacks setup hold
         puts $report [format "%-14s %+8.3f %+8.3f" $name $setup $hold]
         foreach {check slack} [list setup $setup hold $hold] {
-            if {$slack < $window_margin} {
-                lappend failures [format "%s %s slack %+.3f, under %+.1f" $name $check $slack $window_margin]
+            if {$slack < $margin} {
+                lappend failures [format "%s %s slack %+.3f, under %+.2f" $name $check $slack $margin]
             }
         }
         lappend setups [list $setup $name]
@@ -421,8 +448,8 @@ if {$step eq "measure"} {
     }
     set setups [lsort -real -index 0 $setups]
     set holds [lsort -real -index 0 $holds]
-    puts [format "output window %s %s: setup %+.3f (%s) to %+.3f (%s), hold %+.3f (%s) to %+.3f (%s), %d bits" \
-        $mode $corner {*}[lindex $setups 0] {*}[lindex $setups end] {*}[lindex $holds 0] {*}[lindex $holds end] \
+    puts [format "output window%s %s %s: setup %+.3f (%s) to %+.3f (%s), hold %+.3f (%s) to %+.3f (%s), %d bits" \
+        [expr {$step eq "final" ? " final" : ""}] $mode $corner {*}[lindex $setups 0] {*}[lindex $setups end] {*}[lindex $holds 0] {*}[lindex $holds end] \
         [llength $setups]]
 
     # Tap select
@@ -485,8 +512,9 @@ if {$step eq "measure"} {
         puts "  $failure"
     }
     if {[llength $failures] > 0} {
-        error "output window $mode $corner: [llength $failures] failures"
+        error "output window $step $mode $corner: [llength $failures] failures"
     }
+    puts "output window $step $mode $corner: PASS, every bit at least [format %+.2f $margin] ns"
 } else {
-    error "STEP must be measure, insert or report, not $step"
+    error "STEP must be measure, insert, report or final, not $step"
 }
