@@ -560,7 +560,12 @@ the receive setup: 3.3 ns is the largest value in 0.1 ns steps that keeps
 The clock-tree stage reports the window with the placement estimate and stops
 the flow if a bit has under +0.25 ns there. That estimate is not the sign-off
 figure: run 17 read the worst func hold at +0.354 ns there and at +0.343 ns at
-sign-off, and the first build of the tap read +0.295 ns there. The +0.3 ns
+sign-off, and the first build of the tap read +0.295 ns there, 34 ps under
+what the measured table expected. From the clock-tree stage to sign-off, run
+17's output setup grew by +0.114 to +0.185 ns while its hold moved by -0.011 to
++0.020 ns. The chain and the tap are therefore chosen with 0.10 ns added to
+each expected setup slack and 0.05 ns taken from each expected hold slack, so
+that they are balanced for sign-off and lean to hold after the trees. The +0.3 ns
 target is held on the final layout by ``make output-window``, which
 ``make signoff`` runs in every mode at each corner, each in a session of its
 own with that corner's extraction. On run 17, which has no tap, it fails on

@@ -18,6 +18,15 @@ set window_margin 0.3
 # stage_margin, and the final step holds the target window_margin on the
 # final layout with its extracted parasitics.
 set stage_margin 0.25
+# The insert step chooses from the measured table with two allowances. The
+# first build of the tap read the slow-corner hold 34 ps (func) and 22 ps
+# (bist) below what the table expected for the chain it built, so a chain
+# must keep hold_allowance more than the margin. From the clock-tree stage to
+# sign-off, run 17's output setup grew by +0.114 to +0.185 ns and its hold
+# moved by -0.011 to +0.020 ns, so setup is counted with setup_gain, and the
+# chain, balanced for sign-off, leans to hold at the clock-tree stage.
+set hold_allowance 0.05
+set setup_gain 0.10
 set leaf_slew_limit(slow) 0.185
 set leaf_slew_limit(typ) 0.150
 set leaf_slew_limit(fast) 0.150
@@ -267,10 +276,10 @@ if {$step eq "measure"} {
 
     # Tap
     # The tap is the head of the chain, up to the cell whose output goes to
-    # the mux's A1. It must keep the hold margin at every corner. Its receive
-    # setup is then the largest in 0.1 ns steps that keeps the setup margin at
-    # every corner, and of the taps that allow the same value the one with the
-    # largest worst slack is kept.
+    # the mux's A1. It must keep the hold margin and hold_allowance at every
+    # corner. Its receive setup is then the largest in 0.1 ns steps that keeps
+    # the setup margin at every corner with setup_gain, and of the taps that
+    # allow the same value the one with the largest worst slack is kept.
     set best ""
     for {set long 0} {$long <= $most_long_cells} {incr long} {
         foreach trim $trims {
@@ -285,11 +294,11 @@ if {$step eq "measure"} {
                     set worst_hold $hold
                 }
             }
-            if {$worst_hold < $window_margin} {
+            if {$worst_hold - $hold_allowance < $window_margin} {
                 continue
             }
-            set receive [expr {floor(($worst_setup - $window_margin) * 10 + 1e-6) / 10.0}]
-            set margin [expr {min($worst_hold, $worst_setup - $receive)}]
+            set receive [expr {floor(($worst_setup + $setup_gain - $window_margin) * 10 + 1e-6) / 10.0}]
+            set margin [expr {min($worst_hold - $hold_allowance, $worst_setup + $setup_gain - $receive)}]
             if {$best eq "" || $receive > [lindex $best 0] + 0.01
                 || ($receive > [lindex $best 0] - 0.01 && $margin > [lindex $best 1] + 0.001)} {
                 set best [list $receive $margin $long $trim]
@@ -310,7 +319,8 @@ if {$step eq "measure"} {
     # Chain
     # The cells after the tap complete the func chain. Long cells set the delay
     # and at most two of each short cell trim it. The chain kept is the one
-    # whose worst func slack over both checks and every corner is largest. It
+    # whose worst func slack over both checks and every corner is largest,
+    # with setup_gain added to setup and hold_allowance taken from hold. It
     # cannot centre every corner at once, because the chain grows about 2.3
     # times from the fast corner to the slow one, while the centre of the
     # window moves by about 1.3 times. The same spread is why bist, whose
@@ -322,7 +332,7 @@ if {$step eq "measure"} {
             set margin ""
             foreach corner {slow typ fast} {
                 lassign [expected func $corner $long $total] delay setup hold
-                set worst [expr {min($setup, $hold)}]
+                set worst [expr {min($setup + $setup_gain, $hold - $hold_allowance)}]
                 if {$margin eq "" || $worst < $margin} {
                     set margin $worst
                 }
@@ -345,9 +355,9 @@ if {$step eq "measure"} {
     foreach cell $short_cells count $trim {
         lappend chain {*}[lrepeat $count $cell]
     }
-    puts [format "out_clk_fwd leaf: %d delay cells (%s), worst expected func slack %+.3f ns" \
+    puts [format "out_clk_fwd leaf: %d delay cells (%s), worst func slack %+.3f ns expected with the allowances" \
         [llength $chain] [join $chain " "] $margin]
-    puts [format "bist tap after %d cells: %.1f ns receive setup, worst expected bist slack %+.3f ns" \
+    puts [format "bist tap after %d cells: %.1f ns receive setup, worst bist slack %+.3f ns expected with the allowances" \
         [llength $tap_chain] $receive $tap_margin]
     foreach corner {slow typ fast} {
         lassign [expected func $corner $long $total] delay setup hold
