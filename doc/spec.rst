@@ -124,7 +124,14 @@ rules, because the clock inputs arrive with a 1.0 ns transition and the
 ``out_clk_fwd`` pad drives 10 pF. After global route every register, latch,
 clock-gate and macro clock pin over 140 ps at the slow corner gets a buffer of
 its own, and the ECO stage buffers any that is still over 130 ps at the typical
-corner. Such a buffer ahead of a port register would break the 0.5 ns port
+corner. After release 1.1 the ECO stage also lists every clock buffer input of
+the trees over 130 ps at the typical corner and puts a ``sg13g2_buf_16``
+repeater halfway from the net's driver (moved out of any macro halo) to drive
+that input alone, unless the buffer feeds port registers. Release 1.1 (run 18)
+does not have this step: its final layout has 4 such inputs over the limits,
+each at the end of a branch wire across an SRAM band (0.216 ns slow, 0.177 ns
+typical), and the step, run as a third ECO round on run 18's database, took
+every clock-network pin within the limits. Such a buffer ahead of a port register would break the 0.5 ns port
 skew, so the ECO stage takes those out again. ``make signoff`` reads the slew
 at every such pin in every mode at each corner and fails on any pin over its
 limit.

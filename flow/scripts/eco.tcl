@@ -24,7 +24,7 @@ foreach mode {func scan bist} {
             if {$line eq ""} {
                 continue
             }
-            if {![regexp {^(hold|setup|load|slew|clock_slew) (\S+) (-?[0-9.]+)$} $line -> kind name value]} {
+            if {![regexp {^(hold|setup|load|slew|clock_slew|clock_net) (\S+) (-?[0-9.]+)$} $line -> kind name value]} {
                 error "unparsed line in the $mode $corner list: $line"
             }
             if {![info exists worst($kind,$name)] || $value < $worst($kind,$name)} {
@@ -35,7 +35,7 @@ foreach mode {func scan bist} {
         close $list_file
     }
 }
-foreach kind {hold setup load slew clock_slew} {
+foreach kind {hold setup load slew clock_slew clock_net} {
     set named($kind) [expr {[info exists named($kind)] ? [lsort -unique $named($kind)] : {}}]
     puts "ECO list: [llength $named($kind)] $kind"
 }
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $named(hold)] + [llength $named(setup)] + [llength $named(load)] + [llength $named(slew)]
-    + [llength $named(clock_slew)] + [llength $port_buffers] == 0} {
+    + [llength $named(clock_slew)] + [llength $named(clock_net)] + [llength $port_buffers] == 0} {
     puts "ECO: the lists name nothing to mend"
     write_db $build/$output.odb
     exit
@@ -160,6 +160,74 @@ foreach name $named(clock_slew) {
         -buffer_name eco_clock_$edits -net_name eco_clock_net_$edits
     [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
     puts [format "clock pin %s: %.0f ps at the typical corner, buffered" $name [expr {$worst(clock_slew,$name) * 1000}]]
+}
+
+# Clock net slew
+# A clock buffer input at the end of a long branch wire gets a repeater
+# halfway along the straight line from the net's driver, moved out of any
+# macro halo, driving that input alone. A buffer whose own loads include a
+# port register keeps its arrival, for the port skew.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [macro_halo_box $inst]
+    }
+}
+proc free_point {x y} {
+    global macro_boxes
+    for {set round 0} {$round < 4} {incr round} {
+        set inside ""
+        foreach box $macro_boxes {
+            lassign $box low_x low_y high_x high_y
+            if {$x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+                set inside $box
+                break
+            }
+        }
+        if {$inside eq ""} {
+            break
+        }
+        lassign $inside low_x low_y high_x high_y
+        set best {}
+        foreach move [list [list [expr {$low_x - 1}] $y] [list [expr {$high_x + 1}] $y] \
+            [list $x [expr {$low_y - 1}]] [list $x [expr {$high_y + 1}]]] {
+            set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+            if {$best eq "" || $distance < [lindex $best 2]} {
+                set best [list {*}$move $distance]
+            }
+        }
+        lassign $best x y
+    }
+    return [list $x $y]
+}
+foreach name $named(clock_net) {
+    set load [sta::sta_to_db_pin [get_pins $name]]
+    set held 0
+    foreach load_output [[$load getInst] getITerms] {
+        if {![$load_output isOutputSignal] || [$load_output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$load_output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^u_(output_if|pixel_input)\.} [[$iterm getInst] getName]]} {
+                set held 1
+            }
+        }
+    }
+    if {$held} {
+        puts [format "clock net %s: %.0f ps at the typical corner, ahead of port registers, not mended" \
+            $name [expr {$worst(clock_net,$name) * 1000}]]
+        continue
+    }
+    incr edits
+    lassign [[[$load getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found x y
+    lassign [free_point [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_clknet_$edits -net_name eco_clknet_net_$edits
+    [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
+    puts [format "clock net %s: %.0f ps at the typical corner, repeater halfway from its driver" \
+        $name [expr {$worst(clock_net,$name) * 1000}]]
 }
 
 # Setup

@@ -87,6 +87,30 @@ if {$corner eq "typ"} {
         }
     }
 }
+# Clock net slew
+# The same walk's buffer and inverter inputs, which the class above leaves
+# out: in run 18 five of them, each at the end of a long branch wire across an
+# SRAM band, were over the clock-network slew limits (0.225 ns slow, 0.184 ns
+# typical). Each one over 130 ps at the typical corner is listed.
+if {$corner eq "typ"} {
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(clkbuf|clkload)} [$inst getName]]
+                || [$inst getName] eq "clkbuf_out_clk_fwd"} {
+                continue
+            }
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            if {$slew > 0.130} {
+                puts $misses [format "clock_net %s %.4f" [$iterm getName] $slew]
+            }
+        }
+    }
+}
 close $misses
 puts "ECO list for $mode at $corner:"
 puts [read [open $reports/${stage}_misses_${mode}_$corner.txt]]
