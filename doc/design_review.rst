@@ -236,7 +236,9 @@ released specification, interface document, constraints and run records.
        the fast corner (about 0.9 ns fast and 2.0 ns slow). No delay cell on
        the bus.
      - sign-off output setup and hold per bit in ``func`` and ``bist`` at
-       every corner, at least +0.3 ns in ``func``; the bench
+       every corner, at least +0.3 ns in ``func``; ``make output-window`` on
+       the final layout in every mode at each corner (in ``make signoff``);
+       the bench
    * - R2
      - The worst ``bist`` path is ``rate_c4`` to ``exponent_c5`` (+0.123 ns),
        the exponent product with its saturation. Reading the position entry a

@@ -162,15 +162,17 @@ output bus             ``out_clk_fwd`` rising  4.5 ns setup before the sampling 
 The bus is launched on the falling edge of ``out_clk``, and the receiver takes
 it on the next rising edge of ``out_clk_fwd``. The forwarded clock leaves
 through a chain of delay cells on its own leaf, which centres the bus in the
-receiver's window, and no delay cell sits on the bus itself. In run 17 the
-leaf delay was 4.32 ns at the slow corner, 2.72 ns at the typical one and
-1.86 ns at the fast one, and the worst bit had a setup slack of +1.702,
-+0.858 and +0.469 ns and a hold slack of +0.343, +1.787 and +2.543 ns at the
-slow, typical and fast corners, with 10 pF on every pin. The receiver sees
-``out_clk_fwd`` that much later than ``out_clk``. In ``bist`` mode the tester
-reads the status with a receive setup of 3.7 ns. With the functional leaf its
-hold missed by 0.495 ns at the slow corner in run 17, and a shorter tap of the
-leaf for ``bist`` is the change that follows.
+receiver's window, and no delay cell sits on the bus itself. In run 18 (the
+release 1.1 candidate, final layout) the leaf delay was 4.383 ns at the slow
+corner, 2.750 ns at the typical one and 1.864 ns at the fast one, and the worst
+bit had a setup slack of +1.699, +0.856 and +0.463 ns and a hold slack of
++0.357, +1.798 and +2.557 ns at the slow, typical and fast corners, with 10 pF
+on every pin. The receiver sees ``out_clk_fwd`` that much later than
+``out_clk``. In ``bist`` mode a clock multiplexer ahead of the pad's driver
+takes a tap after the sixth delay cell (3.555, 2.229 and 1.519 ns), and the
+tester reads the status with a receive setup of 3.3 ns and a hold of 1.0 ns:
+in run 18 the worst bit had +1.293, +0.722 and +0.503 ns of setup and +0.373,
++1.512 and +2.082 ns of hold at the slow, typical and fast corners.
 
 In ``scan`` and ``bist`` mode, clock multiplexers at the roots of the pixel and
 output trees switch both to ``core_clk``, so ``core_clk`` drives all three trees
@@ -325,11 +327,12 @@ commit (run 16) rebuilt the layout of run 15 exactly, and the sign-off command
 gives SIGNOFF PASS on it in its plain run and with ``--release``.
 The items below are weaknesses of release 1.0 that sign-off does not hold
 against the block, with what we measured. Revision 1.1 addresses each of them,
-and run 17 shows where it stands: the output window in ``func`` is at least
-+0.343 ns on both sides, the clock pad nets are within 0.183 ns at the slow
-corner, the final-netlist BIST runs with the slow and fast SDF, and setup with
-the fill extracted is +0.302 ns. What is still open is in ``signoff/pending``
-and the README.
+and run 18 (its candidate, commit f1da433, one ``make signoff`` from a clean
+checkout) shows where it stands: the output window in ``func`` is at least
++0.357 ns on both sides, the clock pad nets are within the limits, the
+final-netlist BIST runs with the slow and fast SDF, and setup with the fill
+extracted is +0.375 ns. Release 1.1 is not signed off yet; what is still open
+is in ``signoff/pending`` and the README.
 
 =======================  =========================  ========================================  ===
 Item                     Figure                     Cause                                     Run

@@ -194,14 +194,23 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - none
      - not run
      - not read
+   * - 18, make signoff from a clean checkout of the release 1.1 candidate
+     - f1da433
+     - GDS, hand-off views, sign-off with the DRC deck, checks of our own
+     - +0.668 (func, sign-off, slow corner); +0.610 bist, +2.410 scan; +0.375 with the fill extracted
+     - 0
+     - +0.023 (every mode, fast corner)
+     - none
+     - clean (``drc`` 3 of 3)
+     - 1.014
 
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``
 (``flow/scripts/layout_png.py`` at 640 pixels).
 
-``signoff.csv`` holds the main figures of run 16. ``signoff run`` wrote it in
-two ``--record`` runs on run 16's build folder, in its clone, ``--only
-size,placement,routing,slack,clocks,electrical,power,ir,bench,coverage`` and
-``--only sdc,constrained,exceptions``; a later run's ``record`` check compares
-against it.
+``signoff.csv`` holds the main figures of run 18, written by the
+``--record`` option of the sign-off run inside run 18's ``make signoff``; a
+later run's ``record`` check compares against it. Release 1.0's figures (run
+16) are in the README and in ``r16_clean_signoff.rst``. The final GDS of run
+17 is ``layout_r17.png`` and that of run 18 ``layout_r18.png``.

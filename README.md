@@ -59,34 +59,51 @@ Revision 1.1 widens the margins that release 1.0 left, with the function, the
 pinout and the interface at the pins unchanged. The coefficient unit's rate and
 exponent products are split over two stages each, the output bus is launched
 on the falling edge of `out_clk` with no delay cell on the bus and a delay on
-the `out_clk_fwd` leaf, the clock pads get buffers to their roots, and
-`make signoff` gains three checks of our own: the clock-network slew, the
-timing with the metal fill extracted, and the final-netlist BIST with the
-slow and fast SDF. The plan's review is in `doc/design_review.rst` (revision
-1.1 table). Run 17 (`runs/r17_revision_1_1.rst`) is `make gds` in the working
-tree at commit a11d04f, not a clean build, with the sign-off command run on it
-without its DRC deck.
+the `out_clk_fwd` leaf (with a shorter tap of it in bist), the clock pads get
+buffers to their roots, the clock nets that the tree builder ran across the
+SRAM bands are mended, and `make signoff` gains four checks of our own: the
+clock-network slew, the timing with the metal fill extracted, the output
+window on the final layout, and the final-netlist BIST with the slow and fast
+SDF. The plan's review is in `doc/design_review.rst` (revision 1.1 table).
 
-| Target of revision 1.1 | Goal | Release 1.0 (run 16) | Run 17 |
+Run 18 (`runs/r18_release_1_1.rst`) is `make signoff` in a fresh clone of
+commit f1da433, a sibling of the project's checkout, with `build/` linked to
+an empty folder. It rebuilt every stage from synthesis to the GDS with seal
+ring and fill, the ECO stage and the hand-off views in 2 h 22 min, ran the
+sign-off command (96 min, with the DRC deck) and our own checks. Run 17
+(`runs/r17_revision_1_1.rst`) was the first pass, in the working tree at
+a11d04f, without the bist tap.
+
+| Target of revision 1.1 | Goal | Release 1.0 (run 16) | Run 18 (f1da433) |
 |---|---|---|---|
-| Slow-corner setup, func and bist | at least +0.40 ns | +0.114, +0.123 ns | +0.509, +0.484 ns (met) |
-| Hold, every corner and mode | at least 0 | +0.042 ns worst | +0.037 ns worst (scan and bist, fast) (met) |
-| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func and bist -0.077, scan +0.367 ns | func and bist +0.302, scan +2.036 ns (met) |
-| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | hold +0.039 ns (fast), setup +0.197 ns (slow), delay chains on every bit | setup +1.702 / +0.858 / +0.469, hold +0.343 / +1.787 / +2.543 ns (slow / typ / fast), no delay cell (met) |
-| Output window in bist | 1.0 ns hold, largest receive setup | 2.0 ns receive setup | 3.7 ns receive setup; hold -0.495 ns at the slow corner (missed). The tap on the leaf for bist, committed after run 17, gives a 3.3 ns receive setup and +0.386 ns hold at the clock-tree stage; not routed yet |
-| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | pad nets 0.491 ns typical, 0.815 ns slow | pad nets within the limits; 0.210 ns typical and 0.248 ns slow inside the coefficient unit's gated tree (missed) |
-| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | slow and fast: status right in all 8 runs, but the cycle count is one short, so the runs fail (the bench reads on the falling edge of `out_clk_fwd`, where the bus now changes) |
+| Slow-corner setup, func and bist | at least +0.40 ns | +0.114, +0.123 ns | +0.668, +0.610 ns (scan +2.410) (met) |
+| Hold, every corner and mode | at least 0 | +0.042 ns worst | +0.023 ns worst (every mode, fast corner); slow +0.124 / +0.089 / +0.184, typical +0.086 (func / scan / bist) (met) |
+| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func and bist -0.077, scan +0.367 ns | func +0.375, scan +2.088, bist +0.375 ns (met) |
+| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | hold +0.039 ns (fast), setup +0.197 ns (slow), delay chains on every bit | setup +1.699 / +0.856 / +0.463, hold +0.357 / +1.798 / +2.557 ns (slow / typ / fast), no delay cell on the bus (met) |
+| Output window in bist | 1.0 ns hold kept, largest receive setup | 2.0 ns receive setup | 3.3 ns receive setup (the tap allows 3.4); setup +1.293 / +0.722 / +0.503, hold +0.373 / +1.512 / +2.082 ns (met) |
+| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | pad nets 0.491 ns typical, 0.815 ns slow | 0.216 ns slow, 0.177 ns typical, 0.150 ns fast at `clkbuf_group_19/A`, 4 pins over (run 17: 0.248 / 0.210 / 0.186, 30 over) (missed); the ECO step added after run 18 took every pin within the limits on run 18's database (0.183 / 0.116 / 0.095 ns), not yet in a full run |
+| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | see `runs/r18_release_1_1.rst` (BIST_SDF_RESULT) |
 | Latency | at most 24 core cycles | 21.4 | 22.2 (bench) |
 | Sender rules at the input FIFO's output | the case generator rejects a breaking stream | not checked | 600 core cycles after `INIT_VOLTAGE`; the review's stream is rejected, the locked cases pass |
 
-Other figures of run 17: every sign-off check run passed except `slack` (the
-bist output hold above), `clocks` (the port skew of the falling-edge beat
-registers in bist and scan; with them listed under `[[timing.offset]]` the
-check passes on run 17) and
-`electrical` (one net at 310.6 fF against 300, and a BIST clock root buffer
-with a fanout of 16 against 8). Mutants 28 of 30 and 19 of 20, coverage 100%
-of lines and branches (bench on the revision 1.1 RTL). What was open is listed
-in `signoff/pending`.
+Sign-off of run 18: `SIGNOFF FAIL comal_odc (not signed off): 27 passed;
+failed: slack, electrical`. Both fail only on rows of the committed
+`signoff/pending` that nothing fails under any more ("nothing fails under the
+pending row comal_odc:slack:output_hold/bist/slow_1p08V_125C: remove the row",
+and the same for `comal_odc:electrical`): the design itself meets both. `drc`
+(3 of 3), `lvs` (22 of 22), `goals`, `lock` (3 of 3, judged in the sibling
+clone) and every other item passed. The rows are now removed, so the next
+clean run can give the verdict. Our own checks on run 18: output window, fill
+timing, scan shift (8 chains of 737 or 738 flops, 44 on the falling edge),
+four-state, floorplan (utilization 51.4%), spares (145.7 um), decap (10.36%),
+TopMetal2 spacing and the BIST without routed delays passed; the clock-network
+slew failed as above.
+
+Other figures of run 18: power 168.8 mW on the workload (release 1.0: 162.9);
+IR drop VDD 1.11% (13.3 mV), VSS 0.75% (9.0 mV); cell area 1.014 mm2, core
+3.412 mm2, die 2580 x 2580 um; 109,860 synthesised cells. Mutants 28 of 30 and
+19 of 20, coverage 100% of lines and branches (bench on the revision 1.1 RTL).
+`runs/signoff.csv` is recorded from run 18. The layout is `runs/layout_r18.png`.
 
 ## Release 1.0
 
@@ -120,6 +137,28 @@ load (66.83 fF in run 8), the clock-pin slew (164 ps in run 8) and the spare
 coverage over the two-port SRAMs (159.0 um in run 8). `signoff/pending` is
 empty. What is still weak is listed under Status.
 
+## Release 1.1 (candidate)
+
+Release 1.1 is not released. Its candidate is commit f1da433, built by run 18,
+one `make signoff` from a clean checkout in a sibling clone (section
+"Revision 1.1"). The sign-off verdict was SIGNOFF FAIL, on two stale rows of
+the committed `signoff/pending` (slack and electrical, whose misses run 18
+closed) and on our own clock-network slew check (4 pins over).
+
+Closed by revision 1.1 in run 18: slow-corner setup (+0.114 to +0.668 ns in
+func, +0.123 to +0.610 ns in bist), setup with the fill extracted (-0.077 to
++0.375 ns), the output window (no delay cell on the bus; at least +0.357 ns of
+setup and hold on every bit at every corner in func, and 3.3 ns of bist
+receive setup in place of 2.0 ns), the clock pad nets (0.815 ns to within the
+limits), the sender rules at the input FIFO's output, and the BIST bench's
+read edge.
+
+Open for release 1.1: the clock-network slew inside the trees (4 pins,
+0.216 ns slow; the ECO step of c44e818 closes it on run 18's database), and
+one `make signoff` from a clean checkout of a commit with the updated
+`signoff/pending` and that ECO step, which must give SIGNOFF PASS with every
+check of our own passing.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs
@@ -147,6 +186,7 @@ empty home folder it took 14 min 3 s on a loaded machine (commit 51f5233).
 | `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit in each of the seven SRAMs, with flop delays alone and with the slow and fast SDF |
 | `make clock-slew` | slew at every clock-network pin from the clock pads, each mode and corner |
 | `make fill-timing` | slow-corner setup in every mode with the GDS fill extracted as grounded wires |
+| `make output-window` | output setup and hold of every bit to `out_clk_fwd` on the final layout, each mode and corner, at least +0.3 ns, and the bist tap mux |
 | `make signoff` | every stage from a clean build, the hand-off views, `signoff run`, and the checks of our own on the final layout |
 
 Each stage reruns when the content of its inputs changes (`tools/stamp.sh`).
@@ -181,7 +221,8 @@ SG13G2 kit in `$PDK_ROOT`.
 
 Every stage runs from the committed scripts to a GDS with seal ring and fill,
 an ECO stage on the routed database, and the hand-off views, each read back by
-the tool that consumes it. `signoff/pending` is empty. The records in `runs/`
+the tool that consumes it. `signoff/pending` lists the open revision 1.1
+item. The records in `runs/`
 give the cause and fix of each miss of run 8 (`r15_release.rst`), the ECO
 stage's first trial (`r10_eco_trial.rst`), the read register and placement
 density trials (`r11_read_registers.rst`, `r13_placement_density.rst`), the
@@ -190,28 +231,23 @@ clean builds (`r14_clean_build.rst`, `r16_clean_signoff.rst`), the metal fill
 (`r10_output_window.rst`), the IR drop (`ir_drop.rst`) and the final-netlist
 BIST (`bist_netlist.rst`).
 
-Revision 1.1 in run 17 leaves these open:
+Revision 1.1 in run 18 leaves these open:
 
-- In bist the output hold misses by 0.495 ns at the slow corner, because one
-  leaf delay cannot serve both 10 ns and 8.333 ns. The tap on the leaf that
-  fixes it was checked at the clock-tree stage only.
-- The clock-network slew inside the trees is over the limit on long leaf nets
-  of the coefficient unit's gated tree (0.248 ns slow, 0.210 ns typical). A
-  repair of long clock nets at global route was tried and is not yet good
-  enough to go in.
-- The final-netlist BIST bench reads the status on the falls of
-  `out_clk_fwd`, where the falling-edge launch now changes the bus, and counts
-  one cycle short with the slow-corner SDF.
-- One net over its capacitance and one BIST clock buffer over its fanout.
+- The clock-network slew inside the trees: 4 buffer inputs at the end of
+  branch wires across SRAM bands, 0.216 ns slow and 0.177 ns typical
+  (`signoff/pending`). The ECO step added after run 18 closes them on run
+  18's database and has not had a full run.
+- No clean `make signoff` has given SIGNOFF PASS for revision 1.1 yet; run
+  18's verdict failed on two `signoff/pending` rows that it had made stale.
 - Three mutants survive on the revision 1.1 RTL (28 of 30 killed overall and
   19 of 20 in control logic), and the locked bench cannot get new tests in
   this revision: `u_coeff.valid_c8` stuck at 1, which only keeps the
   coefficient unit's clock gate open so that no output changes, and release
   1.0's `fill_c1` and `state_read_c1` never reset.
-- At global route the worst core paths are now the interpolation partial
-  products (`fraction_c8` to `settle_high_c9`, -0.309 ns), which the
-  extraction after detailed routing reads above +0.42 ns.
-
+- The output window's insert step allows 0.10 ns of setup gain and 0.05 ns of
+  hold loss from the clock-tree stage to sign-off, figures taken from run 17
+  and the tap's first build. In run 18 the func slow hold moved from +0.399 ns
+  after the trees to +0.357 ns at sign-off, within the allowance.
 Known weaknesses of release 1.0:
 
 - The setup margin is thin: +0.114 ns in func and +0.123 ns in bist at the slow
