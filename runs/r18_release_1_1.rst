@@ -249,3 +249,15 @@ Our own checks in the same ``make signoff``::
    clock slew: FAIL at slow func, slow scan, slow bist, typ func, typ scan, typ bist, fast func, fast scan, fast bist
    output window: PASS in every mode at every corner
    bist netlist: PASS, clean gamma_0 gamma_1 gamma_2 state_0 state_1 state_2 position on /work/rel11/build/comal_odc/6_final.v
+   bist netlist: PASS, clean gamma_0 gamma_1 gamma_2 state_0 state_1 state_2 position on /work/rel11/build/comal_odc/6_final.v with routed delays at the slow corner
+   bist netlist: PASS, clean gamma_0 gamma_1 gamma_2 state_0 state_1 state_2 position on /work/rel11/build/comal_odc/6_final.v with routed delays at the fast corner
+   make signoff: failed: sign-off clock-slew
+
+With the slow and the fast SDF the clean run reads done and pass after 20486
+core cycles, as the RTL does, and each stuck-at bit sets only its own SRAM's
+fail bit, for example at the slow corner::
+
+   clean: bist status: done 1 pass 1 fail 0000000 cycles 20486 forwarded 20551 of 20551
+   position: bist status: done 1 pass 0 fail 1000000 cycles 20486 forwarded 20551 of 20551
+
+``make signoff`` ran from 03:24:41 to 07:57:00 (4 h 32 min).

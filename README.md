@@ -82,7 +82,7 @@ a11d04f, without the bist tap.
 | Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | hold +0.039 ns (fast), setup +0.197 ns (slow), delay chains on every bit | setup +1.699 / +0.856 / +0.463, hold +0.357 / +1.798 / +2.557 ns (slow / typ / fast), no delay cell on the bus (met) |
 | Output window in bist | 1.0 ns hold kept, largest receive setup | 2.0 ns receive setup | 3.3 ns receive setup (the tap allows 3.4); setup +1.293 / +0.722 / +0.503, hold +0.373 / +1.512 / +2.082 ns (met) |
 | Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | pad nets 0.491 ns typical, 0.815 ns slow | 0.216 ns slow, 0.177 ns typical, 0.150 ns fast at `clkbuf_group_19/A`, 4 pins over (run 17: 0.248 / 0.210 / 0.186, 30 over) (missed); the ECO step added after run 18 took every pin within the limits on run 18's database (0.183 / 0.116 / 0.095 ns), not yet in a full run |
-| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | see `runs/r18_release_1_1.rst` (BIST_SDF_RESULT) |
+| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | slow and fast SDF: the clean run passes in 20,486 core cycles as in the RTL, and a stuck-at bit in each of the seven SRAMs sets only its own fail bit (met) |
 | Latency | at most 24 core cycles | 21.4 | 22.2 (bench) |
 | Sender rules at the input FIFO's output | the case generator rejects a breaking stream | not checked | 600 core cycles after `INIT_VOLTAGE`; the review's stream is rejected, the locked cases pass |
 
@@ -96,8 +96,9 @@ clone) and every other item passed. The rows are now removed, so the next
 clean run can give the verdict. Our own checks on run 18: output window, fill
 timing, scan shift (8 chains of 737 or 738 flops, 44 on the falling edge),
 four-state, floorplan (utilization 51.4%), spares (145.7 um), decap (10.36%),
-TopMetal2 spacing and the BIST without routed delays passed; the clock-network
-slew failed as above.
+TopMetal2 spacing, and the BIST with flop delays alone and with the slow and
+fast SDF passed; the clock-network slew failed as above, so `make signoff`
+ended with `make signoff: failed: sign-off clock-slew` after 4 h 32 min.
 
 Other figures of run 18: power 168.8 mW on the workload (release 1.0: 162.9);
 IR drop VDD 1.11% (13.3 mV), VSS 0.75% (9.0 mV); cell area 1.014 mm2, core
@@ -195,6 +196,10 @@ the final stage run on eight threads (`ROUTE_THREADS`), the others on four.
 From a clean build, `make signoff` took 3 h 29 min in run 16: 1 h 39 min for
 the stages to the hand-off views (detailed routing 27 min), 94 min for the
 sign-off command, most of it in the DRC deck, and 16 min for our own checks.
+In run 18 it took 4 h 32 min: 2 h 22 min to the hand-off views (the clock-tree
+stage with its window steps 23 min, detailed routing 48 min), 96 min for the
+sign-off command and 34 min for our own checks, most of it the BIST runs with
+the slow and fast SDF.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in
