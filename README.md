@@ -10,8 +10,10 @@ seven SRAMs, clocked at 120 MHz. Release 1.0 (commit 0873a37) is signed off:
 one `make signoff` from a clean checkout of that commit (run 16) rebuilt every
 stage from the RTL to the GDS and the hand-off views, the sign-off command gave
 SIGNOFF PASS there, plainly and with `--release`, and every check of our own
-passed. Revision 1.1 (timing robustness) is in progress: its RTL, flow and
-checks are in, and run 17 took it to the GDS, but it is not signed off yet
+passed. Revision 1.1 (timing robustness) is built but not signed off: run 18,
+one `make signoff` from a clean checkout of its candidate f1da433, met the
+setup, hold, fill, output window and BIST targets and passed DRC and LVS, but its verdict failed on two stale
+rows of `signoff/pending` and our clock-network slew check failed on 4 pins
 (section "Revision 1.1").
 
 ![Final layout](runs/layout_final.png)
@@ -104,7 +106,9 @@ Other figures of run 18: power 168.8 mW on the workload (release 1.0: 162.9);
 IR drop VDD 1.11% (13.3 mV), VSS 0.75% (9.0 mV); cell area 1.014 mm2, core
 3.412 mm2, die 2580 x 2580 um; 109,860 synthesised cells. Mutants 28 of 30 and
 19 of 20, coverage 100% of lines and branches (bench on the revision 1.1 RTL).
-`runs/signoff.csv` is recorded from run 18. The layout is `runs/layout_r18.png`.
+`runs/signoff.csv` is recorded from run 18.
+
+![Run 18 final layout](runs/layout_r18.png)
 
 ## Release 1.0
 
@@ -167,7 +171,7 @@ the reference model's checks, a four-state run of the RTL, the bench with
 coverage and mutants through the sign-off command, the cell count, synthesis
 and the flow through placement, the early sign-off run on the placed database,
 the floorplan check and the scan shift simulation. From a clean checkout with an
-empty home folder it took 14 min 3 s on a loaded machine (commit 51f5233).
+empty home folder it took 13 min 48 s on a loaded machine (commit 40948d4).
 
 | Target | What it does |
 |---|---|
@@ -197,7 +201,7 @@ From a clean build, `make signoff` took 3 h 29 min in run 16: 1 h 39 min for
 the stages to the hand-off views (detailed routing 27 min), 94 min for the
 sign-off command, most of it in the DRC deck, and 16 min for our own checks.
 In run 18 it took 4 h 32 min: 2 h 22 min to the hand-off views (the clock-tree
-stage with its window steps 23 min, detailed routing 48 min), 96 min for the
+stage with its window steps 23 min, global and detailed routing 48 min), 96 min for the
 sign-off command and 34 min for our own checks, most of it the BIST runs with
 the slow and fast SDF.
 
