@@ -162,16 +162,16 @@ output bus             ``out_clk_fwd`` rising  4.5 ns setup before the sampling 
 The bus is launched on the falling edge of ``out_clk``, and the receiver takes
 it on the next rising edge of ``out_clk_fwd``. The forwarded clock leaves
 through a chain of delay cells on its own leaf, which centres the bus in the
-receiver's window, and no delay cell sits on the bus itself. In run 18 (the
-release 1.1 candidate, final layout) the leaf delay was 4.383 ns at the slow
-corner, 2.750 ns at the typical one and 1.864 ns at the fast one, and the worst
-bit had a setup slack of +1.699, +0.856 and +0.463 ns and a hold slack of
-+0.357, +1.798 and +2.557 ns at the slow, typical and fast corners, with 10 pF
-on every pin. The receiver sees ``out_clk_fwd`` that much later than
+receiver's window, and no delay cell sits on the bus itself. In run 19
+(release 1.1, final layout) the leaf delay was 4.383 ns at the slow corner,
+2.750 ns at the typical one and 1.864 ns at the fast one, and the worst bit had
+a setup slack of +1.698, +0.853 and +0.460 ns and a hold slack of +0.358,
++1.798 and +2.558 ns at the slow, typical and fast corners, with 10 pF on
+every pin. The receiver sees ``out_clk_fwd`` that much later than
 ``out_clk``. In ``bist`` mode a clock multiplexer ahead of the pad's driver
 takes a tap after the sixth delay cell (3.555, 2.229 and 1.519 ns), and the
 tester reads the status with a receive setup of 3.3 ns and a hold of 1.0 ns:
-in run 18 the worst bit had +1.293, +0.722 and +0.503 ns of setup and +0.373,
+in run 19 the worst bit had +1.292, +0.720 and +0.500 ns of setup and +0.373,
 +1.512 and +2.082 ns of hold at the slow, typical and fast corners.
 
 In ``scan`` and ``bist`` mode, clock multiplexers at the roots of the pixel and
@@ -326,13 +326,13 @@ Release 1.0 is signed off. One ``make signoff`` from a clean checkout of its
 commit (run 16) rebuilt the layout of run 15 exactly, and the sign-off command
 gives SIGNOFF PASS on it in its plain run and with ``--release``.
 The items below are weaknesses of release 1.0 that sign-off does not hold
-against the block, with what we measured. Revision 1.1 addresses each of them,
-and run 18 (its candidate, commit f1da433, one ``make signoff`` from a clean
-checkout) shows where it stands: the output window in ``func`` is at least
-+0.357 ns on both sides, the clock pad nets are within the limits, the
-final-netlist BIST runs with the slow and fast SDF, and setup with the fill
-extracted is +0.375 ns. Release 1.1 is not signed off yet; what is still open
-is in ``signoff/pending`` and the README.
+against the block, with what we measured. Release 1.1 (commit b4446fa) is
+signed off: one ``make signoff`` from a clean checkout of it (run 19) gave
+SIGNOFF PASS and passed every check of our own. In it the output window in
+``func`` is at least +0.358 ns on both sides, every clock-network pin is
+within the limits (0.183 ns slow, 0.116 ns typical), the final-netlist BIST
+passes with the slow and fast SDF, and setup with the fill extracted is
++0.358 ns. What is still weak in release 1.1 is listed in the README.
 
 =======================  =========================  ========================================  ===
 Item                     Figure                     Cause                                     Run

@@ -127,11 +127,13 @@ its own, and the ECO stage buffers any that is still over 130 ps at the typical
 corner. After release 1.1 the ECO stage also lists every clock buffer input of
 the trees over 130 ps at the typical corner and puts a ``sg13g2_buf_16``
 repeater halfway from the net's driver (moved out of any macro halo) to drive
-that input alone, unless the buffer feeds port registers. Release 1.1 (run 18)
-does not have this step: its final layout has 4 such inputs over the limits,
-each at the end of a branch wire across an SRAM band (0.216 ns slow, 0.177 ns
-typical), and the step, run as a third ECO round on run 18's database, took
-every clock-network pin within the limits. Such a buffer ahead of a port register would break the 0.5 ns port
+that input alone, unless the buffer feeds port registers. Run 18 (f1da433),
+without this step, had 4 such inputs over the limits, each at the end of a
+branch wire across an SRAM band (0.216 ns slow, 0.177 ns typical). Release 1.1
+(b4446fa, run 19) has it: the first ECO round put in 6 repeaters, and every
+clock-network pin is within the limits (0.183 ns slow, 0.116 ns typical,
+0.095 ns fast, the worst at the ``pix_clk`` pad's core pin at the slow and
+typical corners). Such a buffer ahead of a port register would break the 0.5 ns port
 skew, so the ECO stage takes those out again. ``make signoff`` reads the slew
 at every such pin in every mode at each corner and fails on any pin over its
 limit.

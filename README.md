@@ -6,54 +6,57 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. Release 1.0 (commit 0873a37) is signed off:
-one `make signoff` from a clean checkout of that commit (run 16) rebuilt every
-stage from the RTL to the GDS and the hand-off views, the sign-off command gave
-SIGNOFF PASS there, plainly and with `--release`, and every check of our own
-passed. Revision 1.1 (timing robustness) is built but not signed off: run 18,
-one `make signoff` from a clean checkout of its candidate f1da433, met the
-setup, hold, fill, output window and BIST targets and passed DRC and LVS, but its verdict failed on two stale
-rows of `signoff/pending` and our clock-network slew check failed on 4 pins
-(section "Revision 1.1").
+seven SRAMs, clocked at 120 MHz. Release 1.1 (commit b4446fa, timing
+robustness) is signed off: one `make signoff` from a clean checkout of that
+commit in a sibling clone (run 19) rebuilt every stage from the RTL to the GDS
+and the hand-off views, the sign-off command gave SIGNOFF PASS there with
+`lock` judged, and every check of our own passed, the clock-network slew, the
+timing with the fill extracted, the output window and the BIST with routed
+delays among them (section "Revision 1.1"). Release 1.0 (commit 0873a37,
+run 16) is signed off too and stays buildable from its commit (section
+"Release 1.0").
 
-![Final layout](runs/layout_final.png)
+![Final layout of release 1.1](runs/layout_r19.png)
 
-The picture is the final GDS of run 15, whose layout run 16 rebuilt exactly: seal ring, pad
+The picture is the final GDS of run 19 (`flow/scripts/layout_png.py`): seal ring, pad
 ring, the three SRAM strips, the core with metal fill, and the monitor keep-out
 as the empty square at the north-east.
 
 ## Targets
 
-Figures come from run 16, `make signoff` from a clean checkout of 0873a37 (its
+Release 1.1 figures come from run 19, `make signoff` from a clean checkout of
+b4446fa in a sibling clone (its sign-off run with `--record`, and our own
+checks that `make signoff` runs; `runs/r19_release_1_1.rst`). Release 1.0
+figures come from run 16, `make signoff` from a clean checkout of 0873a37 (its
 sign-off run, the `--release` run and the two `--record` runs on its build
-folder, and our own checks that `make signoff` runs), unless the row names
-another run. Run 16's layout is identical to run 15's (same final netlist, DEF
-and SPEF), so the figures are also those of run 15. Records are in `runs/`.
+folder, and our own checks), unless the cell names another run; run 16's
+layout is identical to run 15's. Records are in `runs/`; the revision 1.1
+targets are in the next section.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1: run 19 (b4446fa) | Release 1.0: run 16 (0873a37) |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | func +0.114 ns, scan +0.941 ns, bist +0.123 ns (typical and fast corners: func +2.018 and +3.059) | 16 |
-| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: func +0.042 ns, scan +0.042 ns, bist +0.042 ns; slow corner: func +0.184, scan +0.115, bist +0.184 | 16 |
-| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | 16 |
-| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | output setup and hold PASS at every corner | 16 |
-| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`) | 16 (bench) |
-| Latency, pixel in to beat out | at most 24 core cycles | 21.4 worst over all runs | 16 (bench) |
-| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 52,781 logic cells at `NUM_WIDTHS = 3` (107,797 synthesised cells with buffers and ties) | 16 |
-| Starting core utilization | die set by the ring or by 53% | ring sets the die; 47% after placement | 10 |
-| Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 | 16 |
-| Scan | eight chains, balanced, lockup latches | 8 chains of 667 or 668 flops, 16 lockup latches; shift through the final netlist passes | 16 |
-| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.05% (12.5 mV), VSS 0.70% (8.46 mV) at the workload's power; 1.31% and 0.88% at 1.25 times it (`tools/ir_map.py` on run 15, linear in current); fed from the four pads of each rail | 16, scaling 15 |
-| Power on the workload | reported | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.3 mW in the clock trees | 16 |
-| Antenna | clean | 0 nets | 16 |
-| Density after fill | within the rules | every layer within its rules after fill (Activ 36.6%, GatPoly 20.1%, Metal1 to TopMetal2 38.8% to 50.8%, from `flow/scripts/gds_finish.py`) | 16 |
-| Decap | at least 5% of free row area | 10.36% (`tools/check_decap.py`) | 16 |
-| Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | 16 |
-| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | 16 |
-| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items, every pin and port on its net | 16 |
-| Clock-pin slew | at most 150 ps at the typical corner | 92.8 ps worst (`out_data_q[43]/CLK`), 0 of 5378 pins over, every mode; bist port skew 0.429 ns against 0.5 | 16 |
-| SRAM output load | within each macro's 64 fF | worst 16.91 fF (`u_state_1` `A_DOUT[21]`), mean 10.66 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | 16 |
-| Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS: clean run in 20,486 core cycles; a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit (no routed delays, see `runs/bist_netlist.rst`) | 16 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 29 of 30 and 18 of 20 | 16 |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | core: func +0.667 ns, scan +2.344 ns, bist +0.571 ns (typical and fast corners: func +3.046 and +3.907); output ports in the next section | func +0.114 ns, scan +0.941 ns, bist +0.123 ns (typical and fast corners: func +2.018 and +3.059) |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: +0.033 ns in every mode; typical +0.095; slow corner: func +0.124, scan +0.088, bist +0.195 | fast corner: func +0.042 ns, scan +0.042 ns, bist +0.042 ns; slow corner: func +0.184, scan +0.115, bist +0.184 |
+| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | the same |
+| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | PASS at every corner, func at least +0.358 ns (next section) | output setup and hold PASS at every corner |
+| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`, bench) | 1.0 (bench) |
+| Latency, pixel in to beat out | at most 24 core cycles | 22.2 worst over all runs (bench) | 21.4 (bench) |
+| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 109,860 synthesised cells with buffers and ties at `NUM_WIDTHS = 3`, cell area 1.014 mm2 | 52,781 logic cells (107,797 synthesised cells), cell area 0.963 mm2 |
+| Starting core utilization | die set by the ring or by 53% | ring sets the die; 51.4% of the core on the final layout | ring sets the die; 47% after placement (run 10), 49.9% final |
+| Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) | the same |
+| Scan | eight chains, balanced, lockup latches | 8 chains of 737 or 738 flops, 44 of them on the falling edge; shift through the final netlist passes | 8 chains of 667 or 668 flops, 16 lockup latches; shift passes |
+| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.11% (13.3 mV), VSS 0.75% (9.04 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail | VDD 1.05% (12.5 mV), VSS 0.70% (8.46 mV); 1.31% and 0.88% at 1.25 times it (`tools/ir_map.py` on run 15) |
+| Power on the workload | reported | 168.9 mW (split by group not read for this run) | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.3 mW in the clock trees |
+| Antenna | clean | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) | 0 nets |
+| Density after fill | within the rules | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run | Activ 36.6%, GatPoly 20.1%, Metal1 to TopMetal2 38.8% to 50.8% (`flow/scripts/gds_finish.py`) |
+| Decap | at least 5% of free row area | 10.36% (`tools/check_decap.py`) | 10.36% |
+| Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | the same |
+| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | PASS |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3, 6227 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items | the same, DRC 3 of 3 and LVS 22 of 22 |
+| Clock-pin slew | at most 150 ps at the typical corner | every clock-network pin from the pads' core pins, 9,861 in func: 0.116 ns worst at the typical corner (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 | 92.8 ps worst at the clock pins, 0 of 5378 over; bist port skew 0.429 ns against 0.5 |
+| SRAM output load | within each macro's 64 fF | worst 15.60 fF (`u_state_0` `B_DOUT[13]`), mean 10.56 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | worst 16.91 fF, mean 10.66 fF |
+| Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit | PASS without routed delays (`runs/bist_netlist.rst`) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 28 of 30 and 19 of 20 | pass; 100% and 100%; 29 of 30 and 18 of 20 |
 
 ## Revision 1.1
 
@@ -68,49 +71,80 @@ clock-network slew, the timing with the metal fill extracted, the output
 window on the final layout, and the final-netlist BIST with the slow and fast
 SDF. The plan's review is in `doc/design_review.rst` (revision 1.1 table).
 
-Run 18 (`runs/r18_release_1_1.rst`) is `make signoff` in a fresh clone of
-commit f1da433, a sibling of the project's checkout, with `build/` linked to
+Run 19 (`runs/r19_release_1_1.rst`) is `make signoff` in a fresh clone of
+commit b4446fa, a sibling of the project's checkout, with `build/` linked to
 an empty folder. It rebuilt every stage from synthesis to the GDS with seal
-ring and fill, the ECO stage and the hand-off views in 2 h 22 min, ran the
-sign-off command (96 min, with the DRC deck) and our own checks. Run 17
-(`runs/r17_revision_1_1.rst`) was the first pass, in the working tree at
-a11d04f, without the bist tap.
+ring and fill, the ECO stage and the hand-off views in 2 h 34 min, ran the
+sign-off command (107 min, with the DRC deck) and our own checks. Run 18
+(`runs/r18_release_1_1.rst`, commit f1da433) was the same build without the
+ECO stage's clock net class; run 17 (`runs/r17_revision_1_1.rst`) was the
+first pass, in the working tree at a11d04f, without the bist tap.
 
-| Target of revision 1.1 | Goal | Release 1.0 (run 16) | Run 18 (f1da433) |
+| Target of revision 1.1 | Goal | Release 1.0 (run 16) | Release 1.1: run 19 (b4446fa) |
 |---|---|---|---|
-| Slow-corner setup, func and bist | at least +0.40 ns | +0.114, +0.123 ns | +0.668, +0.610 ns (scan +2.410) (met) |
-| Hold, every corner and mode | at least 0 | +0.042 ns worst | +0.023 ns worst (every mode, fast corner); slow +0.124 / +0.089 / +0.184, typical +0.086 (func / scan / bist) (met) |
-| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func and bist -0.077, scan +0.367 ns | func +0.375, scan +2.088, bist +0.375 ns (met) |
-| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | hold +0.039 ns (fast), setup +0.197 ns (slow), delay chains on every bit | setup +1.699 / +0.856 / +0.463, hold +0.357 / +1.798 / +2.557 ns (slow / typ / fast), no delay cell on the bus (met) |
-| Output window in bist | 1.0 ns hold kept, largest receive setup | 2.0 ns receive setup | 3.3 ns receive setup (the tap allows 3.4); setup +1.293 / +0.722 / +0.503, hold +0.373 / +1.512 / +2.082 ns (met) |
-| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | pad nets 0.491 ns typical, 0.815 ns slow | 0.216 ns slow, 0.177 ns typical, 0.150 ns fast at `clkbuf_group_19/A`, 4 pins over (run 17: 0.248 / 0.210 / 0.186, 30 over) (missed); the ECO step added after run 18 took every pin within the limits on run 18's database (0.183 / 0.116 / 0.095 ns), not yet in a full run |
+| Slow-corner setup, func and bist | at least +0.40 ns | +0.114, +0.123 ns | +0.667, +0.571 ns (scan +2.344) (met) |
+| Hold, every corner and mode | at least 0 | +0.042 ns worst | +0.033 ns worst (every mode, fast corner); slow +0.124 / +0.088 / +0.195, typical +0.095 (func / scan / bist) (met) |
+| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func and bist -0.077, scan +0.367 ns | func +0.358, scan +2.048, bist +0.358 ns (met) |
+| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | hold +0.039 ns (fast), setup +0.197 ns (slow), delay chains on every bit | setup +1.698 / +0.853 / +0.460, hold +0.358 / +1.798 / +2.558 ns (slow / typ / fast), no delay cell on the bus; leaf delay 4.383 / 2.750 / 1.864 ns (met) |
+| Output window in bist | 1.0 ns hold kept, largest receive setup | 2.0 ns receive setup | 3.3 ns receive setup (the tap allows 3.4); setup +1.292 / +0.720 / +0.500, hold +0.373 / +1.512 / +2.082 ns (met) |
+| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | pad nets 0.491 ns typical, 0.815 ns slow | 0.183 ns slow and 0.116 ns typical (at the `pix_clk` pad's core pin), 0.095 ns fast, 0 pins over in every mode (met; run 18: 0.216 / 0.177 / 0.150 ns, 4 over) |
 | Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | not run with delays | slow and fast SDF: the clean run passes in 20,486 core cycles as in the RTL, and a stuck-at bit in each of the seven SRAMs sets only its own fail bit (met) |
 | Latency | at most 24 core cycles | 21.4 | 22.2 (bench) |
 | Sender rules at the input FIFO's output | the case generator rejects a breaking stream | not checked | 600 core cycles after `INIT_VOLTAGE`; the review's stream is rejected, the locked cases pass |
 
-Sign-off of run 18: `SIGNOFF FAIL comal_odc (not signed off): 27 passed;
-failed: slack, electrical`. Both fail only on rows of the committed
-`signoff/pending` that nothing fails under any more ("nothing fails under the
-pending row comal_odc:slack:output_hold/bist/slow_1p08V_125C: remove the row",
-and the same for `comal_odc:electrical`): the design itself meets both. `drc`
-(3 of 3), `lvs` (22 of 22), `goals`, `lock` (3 of 3, judged in the sibling
-clone) and every other item passed. The rows are now removed, so the next
-clean run can give the verdict. Our own checks on run 18: output window, fill
-timing, scan shift (8 chains of 737 or 738 flops, 44 on the falling edge),
-four-state, floorplan (utilization 51.4%), spares (145.7 um), decap (10.36%),
-TopMetal2 spacing, and the BIST with flop delays alone and with the slow and
-fast SDF passed; the clock-network slew failed as above, so `make signoff`
-ended with `make signoff: failed: sign-off clock-slew` after 4 h 32 min.
+Sign-off of run 19: `SIGNOFF PASS comal_odc: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`, with `lock` (3 of 3) judged against
+the locked copy beside the clone, `drc` 3 of 3 (6227 s), `lvs` 22 of 22,
+`goals` 3 of 3, `slack` 60 of 60 and `electrical` 28 of 28. It was not run
+with `--release`. Our own checks in the same `make signoff` all passed:
+floorplan and keep-out (utilization 51.4%), scan shift (8 chains of 737 or
+738 flops, 44 on the falling edge), four-state (1997 samples), spares
+(145.7 um), decap (10.36%), TopMetal2 spacing, fill timing, clock-network
+slew, output window in every mode at every corner, and the BIST with flop
+delays alone and with the slow and fast SDF.
 
-Other figures of run 18: power 168.8 mW on the workload (release 1.0: 162.9);
-IR drop VDD 1.11% (13.3 mV), VSS 0.75% (9.0 mV); cell area 1.014 mm2, core
+Other figures of run 19: power 168.9 mW on the workload (release 1.0: 162.9);
+IR drop VDD 1.11% (13.3 mV), VSS 0.75% (9.04 mV); cell area 1.014 mm2, core
 3.412 mm2, die 2580 x 2580 um; 109,860 synthesised cells. Mutants 28 of 30 and
-19 of 20, coverage 100% of lines and branches (bench on the revision 1.1 RTL).
-`runs/signoff.csv` is recorded from run 18.
+19 of 20, coverage 100% of lines and branches. `runs/signoff.csv` is recorded
+from run 19.
 
-![Run 18 final layout](runs/layout_r18.png)
+Run 18's layout is `runs/layout_r18.png`; run 19's is at the top of this page.
 
-## Release 1.0
+## Releases
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.1 (timing robustness) | b4446fa | 19, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
+| 1.0 | 0873a37 | 16, `make signoff` from a clean checkout | SIGNOFF PASS, plainly and with `--release`; every check of our own passed |
+
+Each release builds from its own commit.
+
+### Release 1.1
+
+Release 1.1 is commit b4446fa, built and signed off by run 19: one
+`make signoff` from a clean checkout in a sibling clone gave SIGNOFF PASS and
+passed every check of our own (section "Revision 1.1"). Function, pinout, the
+interface at the pins, the floorplan strips, the seven SRAMs and
+`NUM_WIDTHS = 3` are those of release 1.0.
+
+Closed by release 1.1 against release 1.0: slow-corner setup (+0.114 to
++0.667 ns in func, +0.123 to +0.571 ns in bist), setup with the fill extracted
+(-0.077 to +0.358 ns), the output window (no delay cell on the bus; at least
++0.358 ns of setup and hold on every bit at every corner in func, and 3.3 ns of
+bist receive setup in place of 2.0 ns), the clock pad nets (0.815 ns to within
+the limits) and the clock-network slew inside the trees (every pin within
+150 ps typical and 185 ps slow), the sender rules at the input FIFO's output,
+and the final-netlist BIST with the slow and fast SDF. `signoff/pending` is
+empty.
+
+Still open in release 1.1 (listed under Status): three surviving mutants that
+the locked bench cannot take new tests for, the `pix_clk` pad's own core pin
+2 ps inside the slow-corner clock slew limit, the output window's insert-step
+allowances taken from two runs, and no `--release` run of the sign-off command
+on run 19.
+
+### Release 1.0
 
 Release 1.0 is commit 0873a37. Run 16 is `make signoff` in a fresh clone of
 that commit with `build/` linked to an empty folder. It rebuilt synthesis,
@@ -139,30 +173,8 @@ describe the same layout.
 
 Closed in this release: test-mode hold (-0.008 ns in run 8), the SRAM output
 load (66.83 fF in run 8), the clock-pin slew (164 ps in run 8) and the spare
-coverage over the two-port SRAMs (159.0 um in run 8). `signoff/pending` is
-empty. What is still weak is listed under Status.
-
-## Release 1.1 (candidate)
-
-Release 1.1 is not released. Its candidate is commit f1da433, built by run 18,
-one `make signoff` from a clean checkout in a sibling clone (section
-"Revision 1.1"). The sign-off verdict was SIGNOFF FAIL, on two stale rows of
-the committed `signoff/pending` (slack and electrical, whose misses run 18
-closed) and on our own clock-network slew check (4 pins over).
-
-Closed by revision 1.1 in run 18: slow-corner setup (+0.114 to +0.668 ns in
-func, +0.123 to +0.610 ns in bist), setup with the fill extracted (-0.077 to
-+0.375 ns), the output window (no delay cell on the bus; at least +0.357 ns of
-setup and hold on every bit at every corner in func, and 3.3 ns of bist
-receive setup in place of 2.0 ns), the clock pad nets (0.815 ns to within the
-limits), the sender rules at the input FIFO's output, and the BIST bench's
-read edge.
-
-Open for release 1.1: the clock-network slew inside the trees (4 pins,
-0.216 ns slow; the ECO step of c44e818 closes it on run 18's database), and
-one `make signoff` from a clean checkout of a commit with the updated
-`signoff/pending` and that ECO step, which must give SIGNOFF PASS with every
-check of our own passing.
+coverage over the two-port SRAMs (159.0 um in run 8). `signoff/pending` was
+empty at the release. Its weaknesses, which revision 1.1 addressed, are listed under Status.
 
 ## Building and testing
 
@@ -171,7 +183,8 @@ the reference model's checks, a four-state run of the RTL, the bench with
 coverage and mutants through the sign-off command, the cell count, synthesis
 and the flow through placement, the early sign-off run on the placed database,
 the floorplan check and the scan shift simulation. From a clean checkout with an
-empty home folder it took 13 min 48 s on a loaded machine (commit 40948d4).
+empty home folder it took 12 min 19 s (commit b4446fa), beside a running
+`make signoff`.
 
 | Target | What it does |
 |---|---|
@@ -203,7 +216,11 @@ sign-off command, most of it in the DRC deck, and 16 min for our own checks.
 In run 18 it took 4 h 32 min: 2 h 22 min to the hand-off views (the clock-tree
 stage with its window steps 23 min, global and detailed routing 48 min), 96 min for the
 sign-off command and 34 min for our own checks, most of it the BIST runs with
-the slow and fast SDF.
+the slow and fast SDF. In run 19 it took 4 h 59 min: 2 h 34 min to the
+hand-off views (the clock-tree stage with its window steps 21 min, global and
+detailed routing 49 min, the ECO stage 18 min, the final stage 40 min),
+107 min for the sign-off command (DRC 6227 s of it) and 38 min for our own
+checks.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in
@@ -230,24 +247,24 @@ SG13G2 kit in `$PDK_ROOT`.
 
 Every stage runs from the committed scripts to a GDS with seal ring and fill,
 an ECO stage on the routed database, and the hand-off views, each read back by
-the tool that consumes it. `signoff/pending` lists the open revision 1.1
-item. The records in `runs/`
+the tool that consumes it. `signoff/pending` is empty. The records in `runs/`
 give the cause and fix of each miss of run 8 (`r15_release.rst`), the ECO
 stage's first trial (`r10_eco_trial.rst`), the read register and placement
 density trials (`r11_read_registers.rst`, `r13_placement_density.rst`), the
 clean builds (`r14_clean_build.rst`, `r16_clean_signoff.rst`), the metal fill
 (`r15_fill_window.rst`), the output window decision
 (`r10_output_window.rst`), the IR drop (`ir_drop.rst`) and the final-netlist
-BIST (`bist_netlist.rst`).
+BIST (`bist_netlist.rst`), and revision 1.1 from its first pass to its
+sign-off (`r17_revision_1_1.rst`, `r18_release_1_1.rst`,
+`r19_release_1_1.rst`).
 
-Revision 1.1 in run 18 leaves these open:
+Known weaknesses of release 1.1 (run 19):
 
-- The clock-network slew inside the trees: 4 buffer inputs at the end of
-  branch wires across SRAM bands, 0.216 ns slow and 0.177 ns typical
-  (`signoff/pending`). The ECO step added after run 18 closes them on run
-  18's database and has not had a full run.
-- No clean `make signoff` has given SIGNOFF PASS for revision 1.1 yet; run
-  18's verdict failed on two `signoff/pending` rows that it had made stale.
+- The `pix_clk` pad's own core pin has 0.183 ns of slew at the slow corner,
+  2 ps inside the 185 ps limit. It is the pad's output into the buffer beside
+  it; nothing inside the trees moves it.
+- The sign-off command was not run with `--release` on run 19 (release 1.0
+  had both runs).
 - Three mutants survive on the revision 1.1 RTL (28 of 30 killed overall and
   19 of 20 in control logic), and the locked bench cannot get new tests in
   this revision: `u_coeff.valid_c8` stuck at 1, which only keeps the
@@ -255,9 +272,14 @@ Revision 1.1 in run 18 leaves these open:
   1.0's `fill_c1` and `state_read_c1` never reset.
 - The output window's insert step allows 0.10 ns of setup gain and 0.05 ns of
   hold loss from the clock-tree stage to sign-off, figures taken from run 17
-  and the tap's first build. In run 18 the func slow hold moved from +0.399 ns
-  after the trees to +0.357 ns at sign-off, within the allowance.
-Known weaknesses of release 1.0:
+  and the tap's first build. In run 19 the func slow hold moved from +0.399 ns
+  after the trees to +0.358 ns at sign-off, within the allowance.
+- The metal fill is timed as grounded wires, the upper bound (OpenRCX has no
+  floating-fill mode): +0.358 ns in func and bist at the slow corner with the
+  1.12 scaling. How much less the real floating fill adds was not measured.
+
+Known weaknesses of release 1.0 (revision 1.1 addresses all but the mutants, the
+logic size and the SRAM fast view, which stand for both releases):
 
 - The setup margin is thin: +0.114 ns in func and +0.123 ns in bist at the slow
   corner, on the coefficient unit's exponent and rate product stages. A denser
