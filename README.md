@@ -135,8 +135,10 @@ Closed by release 1.1 against release 1.0: slow-corner setup (+0.114 to
 bist receive setup in place of 2.0 ns), the clock pad nets (0.815 ns to within
 the limits) and the clock-network slew inside the trees (every pin within
 150 ps typical and 185 ps slow), the sender rules at the input FIFO's output,
-and the final-netlist BIST with the slow and fast SDF. `signoff/pending` is
-empty.
+and the final-netlist BIST with the slow and fast SDF. The release commit's
+`signoff/pending` still lists the clock-network slew, which run 19 closed
+(the sign-off command does not judge that row, since the check is our own);
+the file is empty from commit ae85318 on.
 
 Still open in release 1.1 (listed under Status): three surviving mutants that
 the locked bench cannot take new tests for, the `pix_clk` pad's own core pin
