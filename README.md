@@ -137,7 +137,7 @@ the limits) and the clock-network slew inside the trees (every pin within
 150 ps typical and 185 ps slow), the sender rules at the input FIFO's output,
 and the final-netlist BIST with the slow and fast SDF. The release commit's
 `signoff/pending` still lists the clock-network slew, which run 19 closed
-(the sign-off command does not judge that row, since the check is our own);
+(the sign-off command passed with the row in place and did not flag it);
 the file is empty from commit ae85318 on.
 
 Still open in release 1.1 (listed under Status): three surviving mutants that
