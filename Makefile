@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route eco final gds handoff bist-netlist fill-timing clock-slew output-window all ci model-check four-state bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route eco final gds handoff bist-netlist fill-timing clock-slew output-window all ci model-check four-state reset-write bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -37,6 +37,11 @@ model-check:
 	python3 model/test_model.py
 	python3 tools/gen_settle_table.py --check
 	python3 tools/gen_cases.py --check --num-widths $(NUM_WIDTHS)
+
+# Resets at each phase of a gamma and a position write: no macro input moves
+# while its enable is high, and no other table entry changes
+reset-write:
+	tests/reset_write/run.sh build/reset_write
 
 # Bench on the RTL, through the sign-off command
 bench:
@@ -239,7 +244,7 @@ fill-timing: $(BUILD)/6_final.gds
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing
 
 # What CI runs on every landing
-ci: model-check four-state bench size place early check-floorplan scan-check
+ci: model-check four-state reset-write bench size place early check-floorplan scan-check
 
 # The whole sign-off from a clean build: every stage to the GDS with seal ring
 # and fill, the hand-off views, the sign-off command and the project's own
@@ -253,6 +258,7 @@ signoff: gds handoff
 	openroad -exit -no_init -threads $(THREADS) -python flow/scripts/check_floorplan.py $(FINAL).odb || failed="$$failed floorplan"; \
 	COMAL_BUILD=$(BUILD) python3 tools/scan_shift.py --odb $(FINAL).odb --work build/scan_final || failed="$$failed scan-shift"; \
 	tests/four_state/run.sh build/four_state || failed="$$failed four-state"; \
+	tests/reset_write/run.sh build/reset_write || failed="$$failed reset-write"; \
 	openroad -exit -no_init -python tools/check_spares.py $(FINAL).odb || failed="$$failed spares"; \
 	openroad -exit -no_init -python tools/check_decap.py $(FINAL).odb || failed="$$failed decap"; \
 	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \

@@ -180,33 +180,32 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         gamma_enable_c1 <= 3'd0;
         gamma_write_c1 <= 3'd0;
-        gamma_address_0_c1 <= 9'd0;
-        gamma_address_1_c1 <= 9'd0;
-        gamma_address_2_c1 <= 9'd0;
-        gamma_data_c1 <= 16'd0;
         position_enable_c1 <= 1'b0;
         position_write_c1 <= 1'b0;
-        position_address_c1 <= 9'd0;
-        position_data_c1 <= 32'd0;
-        position_mask_c1 <= 2'd0;
         state_read_c1 <= 1'b0;
         state_address_c1 <= 9'd0;
     end
     else begin
         gamma_enable_c1 <= {3{pixel_kept}} | gamma_write;
         gamma_write_c1 <= gamma_write;
-        gamma_address_0_c1 <= gamma_write[0] ? gamma_address : {polarity[0], word_c0[7:0]};
-        gamma_address_1_c1 <= gamma_write[1] ? gamma_address : {polarity[1], word_c0[15:8]};
-        gamma_address_2_c1 <= gamma_write[2] ? gamma_address : {polarity[2], word_c0[23:16]};
-        gamma_data_c1 <= gamma_data;
         position_enable_c1 <= pixel_kept || position_write;
         position_write_c1 <= position_write;
-        position_address_c1 <= position_write ? position_address : column[9:1];
-        position_data_c1 <= position_record;
-        position_mask_c1 <= {position_odd, !position_odd};
         state_read_c1 <= pixel_kept;
         state_address_c1 <= column[9:1];
     end
+end
+
+// Gamma and position address, data and mask
+// No reset here. A reset during a table write then clears only the enables,
+// and the macro writes the whole word at its own address or drops it.
+always @(posedge clk) begin
+    gamma_address_0_c1 <= gamma_write[0] ? gamma_address : {polarity[0], word_c0[7:0]};
+    gamma_address_1_c1 <= gamma_write[1] ? gamma_address : {polarity[1], word_c0[15:8]};
+    gamma_address_2_c1 <= gamma_write[2] ? gamma_address : {polarity[2], word_c0[23:16]};
+    gamma_data_c1 <= gamma_data;
+    position_address_c1 <= position_write ? position_address : column[9:1];
+    position_data_c1 <= position_record;
+    position_mask_c1 <= {position_odd, !position_odd};
 end
 
 // Token pipeline C1 to C3
