@@ -239,8 +239,9 @@ Every flop except the first stage of each synchronizer is a scan flop, and the
 flops form eight chains. Chain ``i`` starts at the ``pix_data[i]`` pad, runs
 through the pixel tree, the core tree and the output tree, and ends on the
 ``out_data[i]`` pad. A negative-level lockup latch sits at each change of tree,
-so each chain has two. In ``scan`` mode the reset synchronizers are bypassed,
-so ``rst_n`` clears all flops directly. The outputs other than
+and one more before the falling-edge registers at the end of the chain. In
+``scan`` mode the reset synchronizers are bypassed, so ``rst_n`` clears every
+flop that has a reset directly. The outputs other than
 ``out_data[7:0]`` keep their functional meaning.
 
 ======  ==============================  ==============================
@@ -292,10 +293,10 @@ Pin                 Meaning
 
 The other outputs keep their functional meaning. The status registers are
 clocked by ``core_clk`` through the output tree and timed against
-``out_clk_fwd`` with a 2.0 ns receive setup and a 1.0 ns hold. The setup is
-shorter than the functional 4.5 ns, because the delay chains that meet the
-output hold take close to half of the 8.333 ns cycle at the slow corner. The
-tester should read the status as levels after ``done`` has risen.
+``out_clk_fwd`` with a 3.3 ns receive setup and a 1.0 ns hold. The setup is
+shorter than the functional 4.5 ns, because ``out_clk_fwd`` takes a shorter tap
+of the delay chain in ``bist`` mode (section "Clocks"). The tester should read
+the status as levels after ``done`` has risen.
 
 ===========================================  =========================  ===
 Figure                                       Value                      Run

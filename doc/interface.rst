@@ -37,7 +37,7 @@ outputs ``sg13g2_IOPadOut16mA``.
    * - ``pix_clk``
      - in
      - 1
-     - 74.25 MHz
+     - 60.2 to 74.25 MHz
      - forwarded pixel clock
    * - ``core_clk``
      - in
@@ -67,7 +67,7 @@ outputs ``sg13g2_IOPadOut16mA``.
    * - ``out_data``
      - out
      - 45
-     - launched on ``out_clk`` rising; 4.5 ns setup and 1.0 ns hold at the
+     - launched on ``out_clk`` falling; 4.5 ns setup and 1.0 ns hold at the
        receiver to ``out_clk_fwd``; 10 pF
      - three lane words, red in [14:0]
    * - ``out_valid``
@@ -114,6 +114,9 @@ Timing rules for the sender:
      - Minimum
    * - line period (first pixel to first pixel)
      - 32 ``pix_clk`` cycles
+   * - horizontal blanking (cycles without a pixel between the last pixel of
+       a line and the first of the next)
+     - 2 ``pix_clk`` cycles
    * - last pixel to first configuration word
      - 32 ``pix_clk`` cycles
    * - last configuration word to next pixel
@@ -126,8 +129,8 @@ Timing rules for the sender:
    * - reset release to the first word
      - 600 core cycles, and the first pixel follows a sample with
        ``pix_vsync`` high
-   * - ``pix_clk`` frequency
-     - at most that of ``core_clk``
+   * - ``pix_clk`` frequency, at most 74.25 MHz
+     - 60.2 MHz
 
 Configuration words
 -------------------
@@ -246,7 +249,7 @@ Registers
      - ``WIDTH_TIME_w``
      - 16
      - 1500, 3000, 5000, 8000, 12000
-     - drive time of width w in ns
+     - drive time of width w in ns; must not decrease with w
 
 Writes to other indices have no effect. There is no read-back path. Registers
 keep only the bits in the table. A register write takes effect for words that
@@ -270,9 +273,11 @@ simply counted.
 The core counts pixels from the start of each line, and the count stops at
 1024. Pixels at or beyond ``LINE_LENGTH`` are dropped: they read no table, write
 no state and give no beat. A line with fewer pixels gives fewer beats. The
-output carries no line marker. The driver counts beats from the first beat after
-a gap, and the output bus is idle in every horizontal blanking because it drains
-faster than the input fills.
+output carries no line marker. The output bus runs faster than pixels arrive,
+so a beat inside a line can follow one idle ``out_clk`` cycle. A gap is two or
+more idle ``out_clk`` cycles, and the driver counts beats from the first beat
+after a gap. Under the sender's rules (section "Pixel bus") every horizontal
+blanking gives a gap and no line has one.
 
 Output bus
 ----------
@@ -343,14 +348,18 @@ Where requests meet
        order is free). The configuration gap rule keeps every pixel clear of
        this.
    * - input FIFO full
-     - The word is lost. Later words keep their order. The lost pixel gives no
-       beat, and its column keeps its state.
+     - The word is lost. Later words keep their order. The beats from the lost
+       pixel to the end of its line, and the state that they write, are
+       undefined. Framing recovers at the next frame.
    * - output FIFO full
      - The lane word is lost. The column's state is still written, so later
        lines are unaffected.
    * - word at the pins while the pixel domain or the core is in reset, or the
        core sweeps
      - Not accepted. After the reset the pixel domain waits for ``pix_vsync``.
+   * - core reset during a gamma or position write
+     - The write completes or is dropped whole. Every other entry of every
+       table keeps its value.
    * - beat while the output domain or the core is in reset
      - None. ``out_valid`` stays low.
    * - first cycle after a reset ends

@@ -269,9 +269,9 @@ Lane, per candidate width:
 
 Width choice: the chosen width ``c`` is the lowest reachable index, with
 ``A = A_c``. When no width is reachable, ``c = NUM_WIDTHS - 1`` and the drive is
-full scale: ``A = 65535`` if ``diff >= 0``, else ``A = 0``. The width times are
-meant to increase with the index, and the lowest index is taken as the
-shortest.
+full scale: ``A = 65535`` if ``diff >= 0``, else ``A = 0``. The width times
+must not decrease with the index (interface, "Registers"), so the lowest
+reachable index is the shortest width.
 
 Sent level and write-back:
 
@@ -443,23 +443,22 @@ The third rule therefore keeps every pixel out of the FIFO until it is empty
 again. A stream that breaks a rule can return the state word from before a
 write of the same word, or undefined data where port A reads and port B writes
 one word in the same cycle. The lane word of such a pixel is then undefined,
-but the stream and its framing go on. With a faster ``pix_clk`` the input FIFO
-fills and words are lost. The case generator checks every case against these
-rules.
+but the stream and its framing go on. The case generator checks every case
+against these rules.
 
 Latency budget
 --------------
 
-From the ``pix_clk`` edge that samples a pixel at its pads to the
-``out_clk_fwd`` edge that presents it:
+From the ``pix_clk`` edge that samples a pixel at its pads to the rising edge of
+``out_clk_fwd`` at which the receiver samples it:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Worst case
-   * - FIFO write (one ``pix_clk`` cycle after sampling)
-     - 13.5 ns
+   * - FIFO write (one ``pix_clk`` cycle after sampling, 60.2 to 74.25 MHz)
+     - 16.6 ns
    * - write pointer synchronizer and read into C0 (three core cycles)
      - 25.0 ns
    * - C0 to the output FIFO write at the end of C14 (fourteen core cycles)
@@ -470,7 +469,7 @@ From the ``pix_clk`` edge that samples a pixel at its pads to the
    * - the beat itself (one output cycle)
      - 10.0 ns
    * - total
-     - 185.2 ns (22.2 core cycles)
+     - 188.3 ns (22.6 core cycles)
 
 The requirement is at most 24 core cycles.
 
@@ -513,7 +512,11 @@ apply to the next ``INIT_VOLTAGE`` write and to the 17th word after the write.
 After a reset the pixel domain refuses words until the sweep is done, so the
 first word also comes 600 core cycles after the reset is released. The case
 generator holds every case to these rules. Gamma and position tables are not
-initialised by any reset.
+initialised by any reset. The address, data and mask registers in front of
+their SRAMs have no reset, so a core reset during a table write lets that write
+complete or drops it whole and leaves every other entry as it was. The state
+SRAMs need no such care, because the sweep after every core reset rewrites all
+their words.
 
 Output
 ------
@@ -607,8 +610,15 @@ FIFOs
 Both FIFOs refuse a write when full, and the word is lost. The pointers
 therefore never lap, and a stream that lost words recovers by itself: the input
 side at the next frame (the core counts lines from the next start of frame), the
-output side at the next line (the driver counts from the next gap). This covers
-a stopped ``out_clk`` and a ``pix_clk`` faster than the core.
+output side at the next line (the driver counts from the next gap of two idle
+``out_clk`` cycles). With ``pix_clk`` in its range (interface, "Pixel bus") the
+pixels of a line reach the core at most two core cycles apart, which is less
+than two ``out_clk`` cycles, and two blank ``pix_clk`` cycles put at least four
+core cycles between lines, so the gap marks every line start and only those.
+This covers a stopped ``out_clk`` and a ``pix_clk`` above its range, which
+breaks the sender's rules. Such a ``pix_clk`` can close the gap between lines
+and take the latency past its budget. Above 100 MHz long lines lose lane words
+in the output FIFO, and above 120 MHz the input FIFO loses pixels as well.
 
 Resets
 ------
@@ -852,11 +862,14 @@ Verification plan
 
 The reference model in ``model/`` follows this document bit for bit and gives
 the expected beats of every directed case in ``tests/cases/``
-(``tools/gen_cases.py``, which also enforces the sender's rules of the
-interface document on every case). The top-level testbench,
-``tb/comal_odc_tb.sv``, is self-checking and was written from this document
-and the interface document. It drives the pixel bus with garbage outside the
-1.0 to 6.0 ns input window. Its runs:
+(``tools/gen_cases.py``, which also enforces the sender's rules of the interface
+document on every case, except the horizontal blanking and the ``pix_clk``
+range). ``full_rate`` breaks both on purpose, with every clock at 8.333 ns and
+one blank cycle between lines, to measure the core's throughput. ``polarity``
+and ``fast_pix`` also run ``pix_clk`` above the range. The top-level testbench,
+``tb/comal_odc_tb.sv``, is self-checking and was written from this document and
+the interface document. It drives the pixel bus with garbage outside the 1.0 to
+6.0 ns input window. Its runs:
 
 .. list-table::
    :header-rows: 1
@@ -893,9 +906,12 @@ and the interface document. It drives the pixel bus with garbage outside the
      - March C- to done and pass, after a scan-mode functional segment
 
 Every run prints ``latency_core_cycles``, its worst pixel from the sampling
-``pix_clk`` edge to the presenting ``out_clk_fwd`` edge. ``tests/four_state``
-runs the RTL in Icarus from unknown state and fails if an output is unknown
-after reset.
+``pix_clk`` edge to the ``out_clk_fwd`` rising edge at which the receiver
+samples it. ``tests/four_state`` runs the RTL in Icarus from unknown state and
+fails if an output is unknown after reset. ``tests/reset_write`` resets the chip
+at six phases in each of C1, C2 and C3 of a gamma write and of a position write,
+and fails if an SRAM's address, data or mask input moves as ``rst_n`` falls
+while its enable is high, or if any other table entry changes.
 
 The final layout gets these checks of our own, besides the sign-off command.
 
