@@ -296,3 +296,23 @@ released specification, interface document, constraints and run records.
        per call, the SRAMs' clock-to-output arcs included.
      - final-netlist BIST with the slow and the fast SDF, clean and with a
        stuck-at bit in each SRAM
+
+Changes after release 1.1
+-------------------------
+
+This change has not had a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The address, data and mask registers in front of the gamma and
+       position SRAMs have no reset. The enables keep theirs.
+     - A reset during a table write cleared them together with the enables.
+       With the reset tree's skew the SRAM could take its enables with a
+       partly cleared address or data and write another entry of a table that
+       no reset initialises.
+     - ``tests/reset_write``, which fails on the release 1.1 RTL
