@@ -148,20 +148,6 @@ foreach name [lsort -unique [concat $named(load) $named(slew)]] {
     puts "load or slew $name: buffered"
 }
 
-# Clock pin slew
-# The buffer goes beside the net's driver, where the edge is still fast, and
-# drives the long wire to the slow pin alone.
-foreach name $named(clock_slew) {
-    incr edits
-    set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_clock_$edits -net_name eco_clock_net_$edits
-    [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
-    puts [format "clock pin %s: %.0f ps at the typical corner, buffered" $name [expr {$worst(clock_slew,$name) * 1000}]]
-}
-
 # Clock net slew
 # A clock buffer input at the end of a long branch wire gets a repeater
 # halfway along the straight line from the net's driver, moved out of any
@@ -228,6 +214,33 @@ foreach name $named(clock_net) {
     [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
     puts [format "clock net %s: %.0f ps at the typical corner, repeater halfway from its driver" \
         $name [expr {$worst(clock_net,$name) * 1000}]]
+}
+
+# Clock pin slew
+# A pin within 300 um of its net's driver gets a buffer beside the driver,
+# where the edge is still fast, to drive the wire to it alone. A pin further
+# away gets a repeater halfway, as a clock net does, because a smaller buffer
+# beside the driver only slows the edge at the end of a long wire.
+foreach name $named(clock_slew) {
+    incr edits
+    set load [sta::sta_to_db_pin [get_pins $name]]
+    lassign [[[$load getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $dbu} {
+        lassign [free_point [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] x y
+        set cell sg13g2_buf_16
+        set placed "repeater halfway from its driver"
+    } else {
+        set x $driver_x
+        set y $driver_y
+        set cell sg13g2_buf_4
+        set placed "buffered beside its driver"
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_clock_$edits -net_name eco_clock_net_$edits
+    [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
+    puts [format "clock pin %s: %.0f ps at the typical corner, %s" $name [expr {$worst(clock_slew,$name) * 1000}] $placed]
 }
 
 # Setup
