@@ -108,15 +108,15 @@ cross each SRAM onto its Metal4 supply pins, and Metal1 follow-pins run along
 the rows. The straps stay below 5 um wide, so TopMetal2 signal wires beside them
 need no wide-metal spacing. The drop below assumes each core rail fed at all
 four of its pads, so every ``VDD`` and ``VSS`` pad must be bonded. It was
-found with ideal supplies at the pads and the workload's current (162.9 mW in
-run 15, 73.3 mW of it in the core rails), leaving out the pads' own current,
-and scaled linearly to 1.25 times that power. ``IOVDD`` and ``IOVSS`` were not analysed.
+found with ideal supplies at the pads and the workload's current (168.4 mW in
+run 21), leaving out the pads' own current, and scaled linearly to 1.25 times
+that power. ``IOVDD`` and ``IOVSS`` were not analysed.
 
 =======  =====================  ==============  ======================  ===
 Rail     Static drop, workload  At 1.25 times   Limit                   Run
 =======  =====================  ==============  ======================  ===
-``VDD``  1.05% (12.5 mV)        1.31%           1.6%, 2% at 1.25 times  15
-``VSS``  0.71% (8.5 mV)         0.88%           1.6%, 2% at 1.25 times  15
+``VDD``  1.11% (13.3 mV)        1.39%           1.6%, 2% at 1.25 times  21
+``VSS``  0.75% (8.9 mV)         0.94%           1.6%, 2% at 1.25 times  21
 =======  =====================  ==============  ======================  ===
 
 Clocks
@@ -149,7 +149,7 @@ between the board traces of ``out_clk_fwd`` and the bus must come out of the
 receiver's margin.
 
 =====================  ======================  ===================================  =========
-Ports                  Reference edge          Requirement                          Run 15
+Ports                  Reference edge          Requirement                          Run 21
 =====================  ======================  ===================================  =========
 pixel bus              ``pix_clk`` rising at   inputs change only between 1.0 and   met at
                        its pad                 6.0 ns after the edge, and the next  every
@@ -162,17 +162,17 @@ output bus             ``out_clk_fwd`` rising  4.5 ns setup before the sampling 
 The bus is launched on the falling edge of ``out_clk``, and the receiver takes
 it on the next rising edge of ``out_clk_fwd``. The forwarded clock leaves
 through a chain of delay cells on its own leaf, which centres the bus in the
-receiver's window, and no delay cell sits on the bus itself. In run 19
-(release 1.1, final layout) the leaf delay was 4.383 ns at the slow corner,
-2.750 ns at the typical one and 1.864 ns at the fast one, and the worst bit had
-a setup slack of +1.698, +0.853 and +0.460 ns and a hold slack of +0.358,
-+1.798 and +2.558 ns at the slow, typical and fast corners, with 10 pF on
-every pin. The receiver sees ``out_clk_fwd`` that much later than
-``out_clk``. In ``bist`` mode a clock multiplexer ahead of the pad's driver
-takes a tap after the sixth delay cell (3.555, 2.229 and 1.519 ns), and the
-tester reads the status with a receive setup of 3.3 ns and a hold of 1.0 ns:
-in run 19 the worst bit had +1.292, +0.720 and +0.500 ns of setup and +0.373,
-+1.512 and +2.082 ns of hold at the slow, typical and fast corners.
+receiver's window, and no delay cell sits on the bus itself. In run 21 (release
+1.2, final layout) the leaf delay was 4.385 ns at the slow corner, 2.751 ns at
+the typical one and 1.865 ns at the fast one, and the worst bit had a setup
+slack of +1.699, +0.851 and +0.457 ns and a hold slack of +0.364, +1.806 and
++2.565 ns at the slow, typical and fast corners, with 10 pF on every pin. The
+receiver sees ``out_clk_fwd`` that much later than ``out_clk``. In ``bist``
+mode a clock multiplexer ahead of the pad's driver takes a tap after the sixth
+delay cell (3.564, 2.233 and 1.522 ns), and the tester reads the status with a
+receive setup of 3.3 ns and a hold of 1.0 ns: in run 21 the worst bit had
++1.301, +0.721 and +0.500 ns of setup and +0.371, +1.515 and +2.087 ns of hold
+at the slow, typical and fast corners.
 
 In ``scan`` and ``bist`` mode, clock multiplexers at the roots of the pixel and
 output trees switch both to ``core_clk``, so ``core_clk`` drives all three trees
@@ -262,9 +262,9 @@ order, starting at the scan-in end.
 =============================================================  ==========  ===
 Figure                                                         Value       Run
 =============================================================  ==========  ===
-flops per chain                                                667 or 668  15
-lockup latches                                                 16          15
-shift simulation of the final netlist, 128 bits per chain      pass        15
+flops per chain                                                739 or 740  21
+lockup latches                                                 24          21
+shift simulation of the final netlist, 128 bits per chain      pass        21
 =============================================================  ==========  ===
 
 Memory BIST
@@ -301,9 +301,9 @@ the status as levels after ``done`` has risen.
 ===========================================  =========================  ===
 Figure                                       Value                      Run
 ===========================================  =========================  ===
-clean run, ``rst_n`` release to ``done``     20,486 core cycles         15
+clean run, ``rst_n`` release to ``done``     20,486 core cycles         21
                                              (170.7 us at 120 MHz)
-stuck-at bit in each of the seven SRAMs      sets only that SRAM's      15
+stuck-at bit in each of the seven SRAMs      sets only that SRAM's      21
                                              fail bit
 ===========================================  =========================  ===
 
@@ -333,7 +333,10 @@ SIGNOFF PASS and passed every check of our own. In it the output window in
 ``func`` is at least +0.358 ns on both sides, every clock-network pin is
 within the limits (0.183 ns slow, 0.116 ns typical), the final-netlist BIST
 passes with the slow and fast SDF, and setup with the fill extracted is
-+0.358 ns. What is still weak in release 1.1 is listed in the README.
++0.358 ns. Release 1.2 (commit 379853d) leaves the SRAM address, data and
+mask registers out of the reset, so that a reset during a table write cannot
+write another entry, and is signed off the same way (run 21). What is still
+weak in release 1.2 is listed in the README.
 
 =======================  =========================  ========================================  ===
 Item                     Figure                     Cause                                     Run

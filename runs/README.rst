@@ -212,15 +212,34 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - none
      - clean (``drc`` 3 of 3)
      - 1.014, 51.4% utilization
+   * - 20, make signoff from a clean checkout of the reset-scope change
+     - 01dc9e4
+     - GDS, hand-off views, sign-off with the DRC deck (SIGNOFF FAIL on one bist recovery path), checks of our own (clock slew and fill timing failed)
+     - +0.591 (func, sign-off, slow corner); -0.009 bist, +1.657 scan; -0.283 bist with the fill extracted
+     - -0.017 (bist)
+     - +0.023 (every mode, fast corner)
+     - none
+     - clean (``drc`` 3 of 3)
+     - 1.015
+   * - 21, make signoff from a clean checkout of release 1.2
+     - 379853d
+     - GDS, hand-off views, sign-off with the DRC deck (SIGNOFF PASS), every check of our own
+     - +0.591 (func, sign-off, slow corner); +0.313 bist, +1.658 scan; +0.090 with the fill extracted
+     - 0
+     - +0.021 (every mode, fast corner)
+     - none
+     - clean (``drc`` 3 of 3)
+     - 1.015, 51.4% utilization
 
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``
 (``flow/scripts/layout_png.py`` at 640 pixels).
 
-``signoff.csv`` holds the main figures of run 19 (release 1.1), written by
-the ``--record`` option of the sign-off run inside run 19's ``make signoff``;
+``signoff.csv`` holds the main figures of run 21 (release 1.2), written by
+the ``--record`` option of the sign-off run inside run 21's ``make signoff``;
 a later run's ``record`` check compares against it. Release 1.0's figures (run
-16) are in the README and in ``r16_clean_signoff.rst``. The final GDS of run
-17 is ``layout_r17.png``, that of run 18 ``layout_r18.png`` and that of run 19
-``layout_r19.png``.
+16) are in ``r16_clean_signoff.rst`` and release 1.1's (run 19) in
+``r19_release_1_1.rst``. The final GDS of run 17 is ``layout_r17.png``, that
+of run 18 ``layout_r18.png``, that of run 19 ``layout_r19.png`` and that of
+run 21 ``layout_r21.png``.

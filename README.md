@@ -6,57 +6,105 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. Release 1.1 (commit b4446fa, timing
-robustness) is signed off: one `make signoff` from a clean checkout of that
-commit in a sibling clone (run 19) rebuilt every stage from the RTL to the GDS
-and the hand-off views, the sign-off command gave SIGNOFF PASS there with
-`lock` judged, and every check of our own passed, the clock-network slew, the
-timing with the fill extracted, the output window and the BIST with routed
-delays among them (section "Revision 1.1"). Release 1.0 (commit 0873a37,
-run 16) is signed off too and stays buildable from its commit (section
-"Release 1.0").
+seven SRAMs, clocked at 120 MHz. Release 1.2 (commit 379853d) is signed off:
+one `make signoff` from a clean checkout of that commit in a sibling clone
+(run 21) rebuilt every stage from the RTL to the GDS and the hand-off views,
+the sign-off command gave SIGNOFF PASS there with `lock` judged, and every
+check of our own passed (section "Release 1.2"). Releases 1.1 (b4446fa, run
+19) and 1.0 (0873a37, run 16) are signed off too and stay buildable from their
+commits (section "Releases").
 
-![Final layout of release 1.1](runs/layout_r19.png)
+![Final layout of release 1.2](runs/layout_r21.png)
 
-The picture is the final GDS of run 19 (`flow/scripts/layout_png.py`): seal ring, pad
-ring, the three SRAM strips, the core with metal fill, and the monitor keep-out
-as the empty square at the north-east.
+The picture is the final GDS of run 21 (`flow/scripts/layout_png.py`): seal
+ring, pad ring, the three SRAM strips, the core with metal fill, and the
+monitor keep-out as the empty square at the north-east.
 
 ## Targets
 
-Release 1.1 figures come from run 19, `make signoff` from a clean checkout of
-b4446fa in a sibling clone (its sign-off run with `--record`, and our own
-checks that `make signoff` runs; `runs/r19_release_1_1.rst`). Release 1.0
-figures come from run 16, `make signoff` from a clean checkout of 0873a37 (its
-sign-off run, the `--release` run and the two `--record` runs on its build
-folder, and our own checks), unless the cell names another run; run 16's
-layout is identical to run 15's. Records are in `runs/`; the revision 1.1
-targets are in the next section.
+Release 1.2 figures come from run 21, `make signoff` from a clean checkout of
+379853d in a sibling clone (its sign-off run with `--record`, and our own
+checks that `make signoff` runs; `runs/r21_release_1_2.rst`). Release 1.1
+figures come from run 19 in the same way (`runs/r19_release_1_1.rst`), and
+release 1.0's from run 16 (`runs/r16_clean_signoff.rst` and section
+"Release 1.0"). Records are in `runs/`.
 
-| Target | Specification | Release 1.1: run 19 (b4446fa) | Release 1.0: run 16 (0873a37) |
+| Target | Specification | Release 1.2: run 21 (379853d) | Release 1.1: run 19 (b4446fa) |
+| --- | --- | --- | --- |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | core: func +0.591 ns, scan +1.658 ns, bist +0.313 ns (typical and fast corners: func +2.914 and +3.829); output ports in section "Release 1.2" | core: func +0.667 ns, scan +2.344 ns, bist +0.571 ns (typical and fast corners: func +3.046 and +3.907); output ports in section "Revision 1.1" |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: +0.021 ns in every mode; typical +0.085; slow corner: func +0.144, scan +0.059, bist +0.163 | fast corner: +0.033 ns in every mode; typical +0.095; slow corner: func +0.124, scan +0.088, bist +0.195 |
+| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss |
+| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | PASS at every corner, func at least +0.364 ns (section "Release 1.2") | PASS at every corner, func at least +0.358 ns (section "Revision 1.1") |
+| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`, bench) | 1.0 (`full_rate`, bench) |
+| Latency, pixel in to beat out | at most 24 core cycles | 22.2 worst over all runs (bench) | 22.2 worst over all runs (bench) |
+| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells, 5,943 registers), cell area 1.015 mm2 | 109,860 synthesised cells with buffers and ties at `NUM_WIDTHS = 3`, cell area 1.014 mm2 |
+| Starting core utilization | die set by the ring or by 53% | ring sets the die; 51.4% of the core on the final layout | ring sets the die; 51.4% of the core on the final layout |
+| Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) |
+| Scan | eight chains, balanced, lockup latches | 8 chains of 739 or 740 flops, 44 of them on the falling edge, 3 lockup latches each; shift through the final netlist passes | 8 chains of 737 or 738 flops, 44 of them on the falling edge; shift through the final netlist passes |
+| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.11% (13.3 mV), VSS 0.75% (8.94 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail | VDD 1.11% (13.3 mV), VSS 0.75% (9.04 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail |
+| Power on the workload | reported | 168.4 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs, 28.8 mW in the clock trees | 168.9 mW (split by group not read for this run) |
+| Antenna | clean | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) |
+| Density after fill | within the rules | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run |
+| Decap | at least 5% of free row area | 10.32% (`tools/check_decap.py`) | 10.36% (`tools/check_decap.py`) |
+| Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) |
+| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | PASS (`tools/check_tm2_spacing.py`) |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3, 4084 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items | DRC clean (`drc` 3 of 3, 6227 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items |
+| Clock-pin slew | at most 150 ps at the typical corner | every clock-network pin from the pads' core pins, 9,837 in func: 0.116 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 | every clock-network pin from the pads' core pins, 9,861 in func: 0.116 ns worst at the typical corner (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 |
+| SRAM output load | within each macro's 64 fF | worst 17.28 fF (`u_state_1` `A_DOUT[17]`), mean 10.60 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | worst 15.60 fF (`u_state_0` `B_DOUT[13]`), mean 10.56 fF over 304 pins (`flow/scripts/sram_loads.tcl`) |
+| Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 28 of 30 and 19 of 20 | pass; 100% and 100%; 28 of 30 and 19 of 20 |
+| Reset during a gamma or position write | the write completes or is dropped whole, and every other entry keeps its value | `make reset-write` PASS: 40 trials, 12 of them with a table enable high as `rst_n` falls, no SRAM address, data or mask input moved and no other entry changed | not met: the same run fails on the release 1.1 RTL (12 of 12 resets with an enable high cleared the address and data) |
+
+## Release 1.2
+
+Release 1.2 is commit 379853d, and the later commits that record run 21
+change only documents and run records. In release 1.1 a core reset that fell during a
+gamma or position table write could write another entry of that table: the
+reset cleared the SRAM address, data and mask registers asynchronously
+together with the enables, inside the SRAM's setup window. These registers now
+have no reset, so the write in flight completes or is dropped whole
+(specification, "State sweep"). The state SRAMs keep theirs, since the sweep
+after every core reset rewrites all their words. `make reset-write`, in CI and
+in `make signoff`, resets the chip at six phases in each of C1 to C3 of a gamma
+and a position write; on the release 1.1 RTL it fails on all 12 resets that
+fall with an enable high. The function at the pins, the pinout, the floorplan,
+the constraints and `NUM_WIDTHS = 3` are those of release 1.1. The netlist has
+16 more flops, because `fill_voltage_c1` no longer merges with
+`gamma_data_c1`, and the chains hold 739 or 740 flops.
+
+The first layout of the change, run 20 (commit 01dc9e4,
+`runs/r20_reset_scope.rst`), failed. The ECO stage put a small buffer beside a
+strong clock driver about 1 mm from the output reset synchronizer, the
+synchronizer's clock slew rose to 0.306 ns at the slow corner, and a bist
+recovery path from it missed by 0.009 ns. From 379853d a clock pin more than
+300 um from its driver gets a repeater halfway instead.
+
+Run 21 (`runs/r21_release_1_2.rst`) is `make signoff` in a fresh clone of
+379853d with `build/` linked to an empty folder. It rebuilt every stage from
+synthesis to the GDS with seal ring and fill, the ECO stage and the hand-off
+views, ran the sign-off command and our own checks, and took 3 h 14 min (01:36 to 04:50).
+
+| Target of revision 1.1, kept in 1.2 | Goal | Release 1.1: run 19 (b4446fa) | Release 1.2: run 21 (379853d) |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | core: func +0.667 ns, scan +2.344 ns, bist +0.571 ns (typical and fast corners: func +3.046 and +3.907); output ports in the next section | func +0.114 ns, scan +0.941 ns, bist +0.123 ns (typical and fast corners: func +2.018 and +3.059) |
-| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: +0.033 ns in every mode; typical +0.095; slow corner: func +0.124, scan +0.088, bist +0.195 | fast corner: func +0.042 ns, scan +0.042 ns, bist +0.042 ns; slow corner: func +0.184, scan +0.115, bist +0.184 |
-| Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | the same |
-| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | PASS at every corner, func at least +0.358 ns (next section) | output setup and hold PASS at every corner |
-| Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`, bench) | 1.0 (bench) |
-| Latency, pixel in to beat out | at most 24 core cycles | 22.2 worst over all runs (bench) | 21.4 (bench) |
-| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 109,860 synthesised cells with buffers and ties at `NUM_WIDTHS = 3`, cell area 1.014 mm2 | 52,781 logic cells (107,797 synthesised cells), cell area 0.963 mm2 |
-| Starting core utilization | die set by the ring or by 53% | ring sets the die; 51.4% of the core on the final layout | ring sets the die; 47% after placement (run 10), 49.9% final |
-| Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) | the same |
-| Scan | eight chains, balanced, lockup latches | 8 chains of 737 or 738 flops, 44 of them on the falling edge; shift through the final netlist passes | 8 chains of 667 or 668 flops, 16 lockup latches; shift passes |
-| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.11% (13.3 mV), VSS 0.75% (9.04 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail | VDD 1.05% (12.5 mV), VSS 0.70% (8.46 mV); 1.31% and 0.88% at 1.25 times it (`tools/ir_map.py` on run 15) |
-| Power on the workload | reported | 168.9 mW (split by group not read for this run) | 162.9 mW: 89.6 mW in the output pads, 16.7 mW in the SRAMs, 25.3 mW in the clock trees |
-| Antenna | clean | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) | 0 nets |
-| Density after fill | within the rules | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run | Activ 36.6%, GatPoly 20.1%, Metal1 to TopMetal2 38.8% to 50.8% (`flow/scripts/gds_finish.py`) |
-| Decap | at least 5% of free row area | 10.36% (`tools/check_decap.py`) | 10.36% |
-| Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | the same |
-| TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | PASS |
-| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3, 6227 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items | the same, DRC 3 of 3 and LVS 22 of 22 |
-| Clock-pin slew | at most 150 ps at the typical corner | every clock-network pin from the pads' core pins, 9,861 in func: 0.116 ns worst at the typical corner (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 | 92.8 ps worst at the clock pins, 0 of 5378 over; bist port skew 0.429 ns against 0.5 |
-| SRAM output load | within each macro's 64 fF | worst 15.60 fF (`u_state_0` `B_DOUT[13]`), mean 10.56 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | worst 16.91 fF, mean 10.66 fF |
-| Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit | PASS without routed delays (`runs/bist_netlist.rst`) |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 28 of 30 and 19 of 20 | pass; 100% and 100%; 29 of 30 and 18 of 20 |
+| Slow-corner setup, func and bist | at least +0.40 ns | +0.667, +0.571 ns (scan +2.344) | func +0.591 ns (met); bist +0.313 ns on the beat registers' recovery check from the output reset synchronizer (not met, 0.087 ns short); scan +1.658 |
+| Hold, every corner and mode | at least 0 | +0.033 ns worst | +0.021 ns worst (every mode, fast corner); slow +0.144 / +0.059 / +0.163, typical +0.085 (func / scan / bist) (met) |
+| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func +0.358, scan +2.048, bist +0.358 ns | func +0.400, scan +1.193, bist +0.090 ns (met) |
+| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | setup +1.698 / +0.853 / +0.460, hold +0.358 / +1.798 / +2.558 ns | setup +1.699 / +0.851 / +0.457, hold +0.364 / +1.806 / +2.565 ns (slow / typ / fast), no delay cell on the bus; leaf delay 4.385 / 2.751 / 1.865 ns (met) |
+| Output window in bist | 1.0 ns hold kept, largest receive setup | 3.3 ns receive setup; setup +1.292 / +0.720 / +0.500, hold +0.373 / +1.512 / +2.082 ns | 3.3 ns receive setup; setup +1.301 / +0.721 / +0.500, hold +0.371 / +1.515 / +2.087 ns (met) |
+| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | 0.183 / 0.116 / 0.095 ns (slow / typ / fast), 0 over | 0.183 / 0.116 / 0.089 ns (slow / typ / fast), 0 pins over in every mode (met; run 20: 0.306 ns slow, 7 over) |
+| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | met, 20,486 core cycles | slow and fast SDF: the clean run passes in 20,486 core cycles, and a stuck-at bit in each of the seven SRAMs sets only its own fail bit (met) |
+| Latency | at most 24 core cycles | 22.2 (bench) | 22.2 (bench) |
+
+Sign-off of run 21: `SIGNOFF PASS comal_odc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with `lock` (2 of 2) judged against the
+locked copy beside the clone, `drc` 3 of 3 (4084 s), `lvs` 22 of 22, `goals` 3 of 3 and
+`slack` 60 of 60. It was not run with `--release`. Our own checks in the same
+`make signoff`: floorplan and keep-out (utilization 51.4%), scan shift (8 chains of 739 or 740 flops, 44 on the falling edge), four-state (1997 samples), reset-write (40 trials, 12 with an enable high), spares (145.7 um), decap (10.32%), TopMetal2 spacing, fill timing, clock-network slew, output window in every mode at every corner, and the BIST with flop delays alone and with the slow and fast SDF, all PASS; `make signoff: every check passed`.
+
+Other figures of run 21: power 168.4 mW on the workload; IR drop VDD 1.11% (13.3 mV), VSS 0.75% (8.94 mV);
+cell area 1.015 mm2, core 3.412 mm2, die 2580 x 2580 um; 109,459 synthesised
+cells. Mutants 28 of 30 and 19 of 20 (survivors as in release 1.1), coverage 100% of lines and branches.
+`runs/signoff.csv` is recorded from run 21.
+
 
 ## Revision 1.1
 
@@ -109,12 +157,13 @@ IR drop VDD 1.11% (13.3 mV), VSS 0.75% (9.04 mV); cell area 1.014 mm2, core
 19 of 20, coverage 100% of lines and branches. `runs/signoff.csv` is recorded
 from run 19.
 
-Run 18's layout is `runs/layout_r18.png`; run 19's is at the top of this page.
+Run 18's layout is `runs/layout_r18.png`, run 19's `runs/layout_r19.png`.
 
 ## Releases
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
+| 1.2 (reset during table writes) | 379853d | 21, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.1 (timing robustness) | b4446fa | 19, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.0 | 0873a37 | 16, `make signoff` from a clean checkout | SIGNOFF PASS, plainly and with `--release`; every check of our own passed |
 
@@ -181,13 +230,12 @@ empty at the release. Its weaknesses, which revision 1.1 addressed, are listed u
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs
-the reference model's checks, a four-state run of the RTL, the reset-write run,
-the bench with
-coverage and mutants through the sign-off command, the cell count, synthesis
-and the flow through placement, the early sign-off run on the placed database,
-the floorplan check and the scan shift simulation. From a clean checkout with an
-empty home folder it took 12 min 19 s (commit b4446fa), beside a running
-`make signoff`.
+the reference model's checks, a four-state run and the reset-write run of the
+RTL, the bench with coverage and mutants through the sign-off command, the
+cell count, synthesis and the flow through placement, the early sign-off run
+on the placed database, the floorplan check and the scan shift simulation.
+From a clean checkout with an empty home folder it took 12 min 18 s (commit
+379853d), beside a running `make signoff`.
 
 | Target | What it does |
 |---|---|
@@ -224,6 +272,9 @@ the slow and fast SDF. In run 19 it took 4 h 59 min: 2 h 34 min to the
 hand-off views (the clock-tree stage with its window steps 21 min, global and
 detailed routing 49 min, the ECO stage 18 min, the final stage 40 min),
 107 min for the sign-off command (DRC 6227 s of it) and 38 min for our own
+checks. In run 21 it took 3 h 14 min: 1 h 31 min to the
+hand-off views (global and detailed routing 33 min, the ECO stage 16 min),
+68 min for the sign-off command (DRC 4084 s of it) and 35 min for our own
 checks.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
@@ -258,29 +309,39 @@ density trials (`r11_read_registers.rst`, `r13_placement_density.rst`), the
 clean builds (`r14_clean_build.rst`, `r16_clean_signoff.rst`), the metal fill
 (`r15_fill_window.rst`), the output window decision
 (`r10_output_window.rst`), the IR drop (`ir_drop.rst`) and the final-netlist
-BIST (`bist_netlist.rst`), and revision 1.1 from its first pass to its
+BIST (`bist_netlist.rst`), revision 1.1 from its first pass to its
 sign-off (`r17_revision_1_1.rst`, `r18_release_1_1.rst`,
-`r19_release_1_1.rst`).
+`r19_release_1_1.rst`), and release 1.2 (`r20_reset_scope.rst`,
+`r21_release_1_2.rst`).
 
-Known weaknesses of release 1.1 (run 19):
+Known weaknesses of release 1.2 (run 21):
 
+- Slow-corner setup in bist is +0.313 ns, under the +0.40 ns goal of
+  revision 1.1 (sign-off passes). The path is the recovery check of the beat
+  registers from the output reset synchronizer, half of the 8.333 ns bist
+  cycle. The synchronizer sits near the middle of the core, about 1 mm from
+  the `out_clk` leaf that clocks it and from the beat registers. Placing it by
+  that leaf is the change for the next layout.
+- `make reset-write` runs on the RTL with zero delays. It shows that no SRAM
+  address, data or mask input moves when `rst_n` falls with an enable high.
+  The enables themselves still fall there, and that the SRAM then writes the
+  addressed word whole or not at all is assumed. No gate-level run with the
+  SRAMs' timing checks was made.
 - The `pix_clk` pad's own core pin has 0.183 ns of slew at the slow corner,
   2 ps inside the 185 ps limit. It is the pad's output into the buffer beside
-  it; nothing inside the trees moves it.
-- The sign-off command was not run with `--release` on run 19 (release 1.0
-  had both runs).
-- Three mutants survive on the revision 1.1 RTL (28 of 30 killed overall and
-  19 of 20 in control logic), and the locked bench cannot get new tests in
-  this revision: `u_coeff.valid_c8` stuck at 1, which only keeps the
-  coefficient unit's clock gate open so that no output changes, and release
-  1.0's `fill_c1` and `state_read_c1` never reset.
+  it, and nothing inside the trees moves it.
+- The sign-off command was not run with `--release` on run 21 or run 19
+  (release 1.0 had both runs).
+- Three mutants survive (28 of 30 killed overall and 19 of 20 in control
+  logic), and the locked bench cannot get new tests: `u_coeff.valid_c8`
+  stuck at 1, which only keeps the coefficient unit's clock gate open so that
+  no output changes, and `fill_c1` and `state_read_c1` never reset.
 - The output window's insert step allows 0.10 ns of setup gain and 0.05 ns of
   hold loss from the clock-tree stage to sign-off, figures taken from run 17
-  and the tap's first build. In run 19 the func slow hold moved from +0.399 ns
-  after the trees to +0.358 ns at sign-off, within the allowance.
+  and the tap's first build.
 - The metal fill is timed as grounded wires, the upper bound (OpenRCX has no
-  floating-fill mode): +0.358 ns in func and bist at the slow corner with the
-  1.12 scaling. How much less the real floating fill adds was not measured.
+  floating-fill mode). How much less the real floating fill adds was not
+  measured.
 
 Known weaknesses of release 1.0 (revision 1.1 addresses all but the mutants, the
 logic size and the SRAM fast view, which stand for both releases):
