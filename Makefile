@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route eco final gds handoff bist-netlist fill-timing clock-slew output-window all ci model-check four-state reset-write bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route eco final gds handoff bist-netlist fill-timing setup-margin clock-slew output-window all ci model-check four-state reset-write bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -239,6 +239,10 @@ output-window: $(BUILD)/6_final.odb
 	if [ -n "$$failed" ]; then echo "output window failed:$$failed" >&2; exit 1; fi; \
 	echo "output window: PASS in every mode at every corner"
 
+# Slow-corner setup of at least +0.40 ns in func and bist on the final layout
+setup-margin: $(BUILD)/6_final.odb
+	COMAL_BUILD=$(BUILD) python3 tools/setup_margin.py --work build/setup_margin
+
 # Slow-corner setup in every mode with the GDS fill extracted as grounded wires
 fill-timing: $(BUILD)/6_final.gds
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing
@@ -262,6 +266,7 @@ signoff: gds handoff
 	openroad -exit -no_init -python tools/check_spares.py $(FINAL).odb || failed="$$failed spares"; \
 	openroad -exit -no_init -python tools/check_decap.py $(FINAL).odb || failed="$$failed decap"; \
 	$$PYTHON_EXE tools/check_tm2_spacing.py $(FINAL).gds || failed="$$failed topmetal2"; \
+	COMAL_BUILD=$(BUILD) python3 tools/setup_margin.py --work build/setup_margin || failed="$$failed setup-margin"; \
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing || failed="$$failed fill-timing"; \
 	COMAL_BUILD=$(BUILD) python3 tools/clock_slew.py --work build/clock_slew || failed="$$failed clock-slew"; \
 	$(MAKE) --no-print-directory output-window || failed="$$failed output-window"; \
