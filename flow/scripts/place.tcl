@@ -76,6 +76,115 @@ foreach macro [$block getInsts] {
 }
 puts "Moved $capture_count SRAM read registers to their pins"
 
+# Reset synchronizers
+# The placer leaves a synchronizer where its pad and scan nets pull it, which
+# in one layout was 1.8 mm from the beat registers that its release must reach
+# in half an out_clk cycle. Each synchronizer goes to the point whose distance
+# to the farthest register that it releases is least, out of every halo and
+# blockage. In the rotated axes u = x + y and v = x - y that point is the
+# middle of the registers' ranges. The placer's site for it is kept.
+proc reset_loads {net depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {$depth < 8 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[reset_loads [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        } else {
+            lappend loads $inst
+        }
+    }
+    return $loads
+}
+
+proc farthest_load {loads x y} {
+    set farthest 0
+    foreach load $loads {
+        lassign [$load getLocation] load_x load_y
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    return $farthest
+}
+
+set avoid {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        lappend avoid [macro_halo_box $macro]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend avoid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+foreach mux [$block getInsts] {
+    if {![regexp {^(u_\w+_reset_sync)\.u_bypass_mux$} [$mux getName] -> sync]} {
+        continue
+    }
+    set loads [reset_loads [[$mux findITerm X] getNet] 0]
+    if {[llength $loads] == 0} {
+        error "$sync releases no register"
+    }
+    set u_low inf
+    set u_high -inf
+    set v_low inf
+    set v_high -inf
+    foreach load $loads {
+        lassign [$load getLocation] x y
+        set u_low [expr {min($u_low, $x + $y)}]
+        set u_high [expr {max($u_high, $x + $y)}]
+        set v_low [expr {min($v_low, $x - $y)}]
+        set v_high [expr {max($v_high, $x - $y)}]
+    }
+    set u [expr {($u_low + $u_high) / 2.0}]
+    set v [expr {($v_low + $v_high) / 2.0}]
+    set x [expr {round(($u + $v) / 2.0)}]
+    set y [expr {round(($u - $v) / 2.0)}]
+
+    # A point inside a halo or blockage goes to that box's nearest edge.
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach box $avoid {
+            lassign $box low_x low_y high_x high_y
+            if {$x <= $low_x || $x >= $high_x || $y <= $low_y || $y >= $high_y} {
+                continue
+            }
+            set steps [list [expr {$x - $low_x}] [expr {$high_x - $x}] [expr {$y - $low_y}] [expr {$high_y - $y}]]
+            set step [lindex [lsort -integer -indices $steps] 0]
+            switch $step {
+                0 {set x [expr {$low_x - 10 * $dbu}]}
+                1 {set x [expr {$high_x + 10 * $dbu}]}
+                2 {set y [expr {$low_y - 10 * $dbu}]}
+                3 {set y [expr {$high_y + 10 * $dbu}]}
+            }
+            set moved 1
+        }
+        if {!$moved} {
+            break
+        }
+    }
+
+    lassign [$mux getLocation] old_x old_y
+    set before [farthest_load $loads $old_x $old_y]
+    set cells [lsort [lmap inst [$block getInsts] {
+        expr {[string match $sync.* [$inst getName]] ? $inst : [continue]}
+    }]]
+    set left $x
+    foreach cell $cells {
+        $cell setLocation $left $y
+        incr left [[$cell getMaster] getWidth]
+    }
+    puts [format "%s: %d cells to (%.1f, %.1f) um, farthest of %d registers %.0f um (placer %.0f um)" \
+        $sync [llength $cells] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads] \
+        [expr {double([farthest_load $loads $x $y]) / $dbu}] [expr {double($before) / $dbu}]]
+}
+
 
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/spares.tcl
