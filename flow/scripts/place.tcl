@@ -78,11 +78,13 @@ puts "Moved $capture_count SRAM read registers to their pins"
 
 # Reset synchronizers
 # The placer leaves a synchronizer where its pad and scan nets pull it, which
-# in one layout was 1.8 mm from the beat registers that its release must reach
-# in half an out_clk cycle. Each synchronizer goes to the point whose distance
-# to the farthest register that it releases is least, out of every halo and
-# blockage. In the rotated axes u = x + y and v = x - y that point is the
-# middle of the registers' ranges. The placer's site for it is kept.
+# in one layout was 2.4 mm from the farthest beat register that its release
+# must reach in half an out_clk cycle. Each synchronizer goes to the point
+# whose distance to the farthest register that it releases is least, out of
+# every halo and blockage. In the rotated axes u = x + y and v = x - y that
+# point is the middle of the registers' ranges. The buffers that timing-driven
+# placement left on the reset net are taken out, so that repair builds the
+# tree again from the new place.
 proc reset_loads {net depth} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -90,7 +92,8 @@ proc reset_loads {net depth} {
             continue
         }
         set inst [$iterm getInst]
-        if {$depth < 8 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {$depth < 8 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend ::reset_buffers [$inst getName]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend loads {*}[reset_loads [$output getNet] [expr {$depth + 1}]]
@@ -127,6 +130,7 @@ foreach mux [$block getInsts] {
     if {![regexp {^(u_\w+_reset_sync)\.u_bypass_mux$} [$mux getName] -> sync]} {
         continue
     }
+    set ::reset_buffers {}
     set loads [reset_loads [[$mux findITerm X] getNet] 0]
     if {[llength $loads] == 0} {
         error "$sync releases no register"
@@ -180,9 +184,13 @@ foreach mux [$block getInsts] {
         $cell setLocation $left $y
         incr left [[$cell getMaster] getWidth]
     }
-    puts [format "%s: %d cells to (%.1f, %.1f) um, farthest of %d registers %.0f um (placer %.0f um)" \
+    puts [format "%s: %d cells to (%.1f, %.1f) um, farthest of %d registers %.0f um (placer %.0f um), %d buffers removed" \
         $sync [llength $cells] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads] \
-        [expr {double([farthest_load $loads $x $y]) / $dbu}] [expr {double($before) / $dbu}]]
+        [expr {double([farthest_load $loads $x $y]) / $dbu}] [expr {double($before) / $dbu}] \
+        [llength $::reset_buffers]]
+    if {[llength $::reset_buffers] > 0} {
+        remove_buffers {*}$::reset_buffers
+    }
 }
 
 
@@ -192,6 +200,64 @@ source flow/scripts/spares.tcl
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# Reset trees
+# Repair buffers a reset net for fanout with the smallest buffers, and on
+# out_rst_n such a tree took 2.7 ns of the 3.9 ns that the beat registers'
+# recovery check leaves in bist. Each driver of a reset tree, from the
+# registers up to the synchronizer's mux, is sized up until its output slew at
+# the slow corner is under 0.25 ns.
+set reset_slew_limit 0.25
+set larger_cell [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_buf_8 sg13g2_buf_16 sg13g2_mux2_1 sg13g2_mux2_2]
+set reset_levels [dict create]
+foreach mux [$block getInsts] {
+    if {![string match u_*_reset_sync.u_bypass_mux [$mux getName]]} {
+        continue
+    }
+    dict lappend reset_levels 0 $mux
+    set front [list $mux]
+    for {set level 1} {[llength $front] > 0 && $level < 16} {incr level} {
+        set next {}
+        foreach driver $front {
+            foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend next $load
+                }
+            }
+        }
+        if {[llength $next] > 0} {
+            dict lappend reset_levels $level {*}$next
+        }
+        set front $next
+    }
+}
+# A resized cell's nets lose their estimated wires, so every step of sizing
+# is followed by a new estimate before the slews are read again.
+set resized 0
+foreach level [lsort -integer -decreasing [dict keys $reset_levels]] {
+    for {set step 0} {$step < 4} {incr step} {
+        estimate_parasitics -placement
+        set larger {}
+        foreach driver [dict get $reset_levels $level] {
+            set master [[$driver getMaster] getName]
+            if {[get_property [get_pins [$driver getName]/X] slew_max] > $reset_slew_limit
+                && [dict exists $larger_cell $master]} {
+                lappend larger $driver [dict get $larger_cell $master]
+            }
+        }
+        foreach {driver master} $larger {
+            replace_cell [get_cells [$driver getName]] $master
+            incr resized
+        }
+        if {[llength $larger] == 0} {
+            break
+        }
+    }
+}
+set reset_drivers [llength [concat {*}[dict values $reset_levels]]]
+puts "Reset trees: $reset_drivers drivers in [dict size $reset_levels] levels, $resized steps of sizing"
 
 # Legalization
 detailed_placement
