@@ -212,9 +212,17 @@ set larger_cell [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4
     sg13g2_buf_8 sg13g2_buf_16 sg13g2_mux2_1 sg13g2_mux2_2]
 set reset_levels [dict create]
 foreach mux [$block getInsts] {
-    if {![string match u_*_reset_sync.u_bypass_mux [$mux getName]]} {
+    if {![regexp {^(u_\w+_reset_sync)\.u_bypass_mux$} [$mux getName] -> sync]} {
         continue
     }
+
+    # Repair may hang buffers 1 mm apart straight on the bypass mux, which is
+    # no larger than sg13g2_mux2_2, so a buffer beside the mux takes its loads.
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[[$mux findITerm X] getNet] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${sync}_root -net_name ${sync}_root_net
+
     dict lappend reset_levels 0 $mux
     set front [list $mux]
     for {set level 1} {[llength $front] > 0 && $level < 16} {incr level} {
