@@ -300,7 +300,8 @@ released specification, interface document, constraints and run records.
 Changes after release 1.1
 -------------------------
 
-This change has not had a review of its own.
+These changes have not had a review of their own. The second is a layout
+change in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +317,11 @@ This change has not had a review of its own.
        partly cleared address or data and write another entry of a table that
        no reset initialises.
      - ``tests/reset_write``, which fails on the release 1.1 RTL
+   * - Each reset synchronizer is placed at the point nearest its farthest
+       released register, its reset net is buffered again from there, and the
+       tree's drivers are sized to 0.25 ns of slew at the slow corner.
+     - The placer left the output reset synchronizer 2.4 mm from the farthest
+       beat register, and the beat registers' recovery check in ``bist``
+       (half a cycle) came to +0.313 ns, under the +0.40 ns target.
+     - ``make setup-margin`` in ``make signoff``, which fails on release 1.2's
+       layout

@@ -108,15 +108,15 @@ cross each SRAM onto its Metal4 supply pins, and Metal1 follow-pins run along
 the rows. The straps stay below 5 um wide, so TopMetal2 signal wires beside them
 need no wide-metal spacing. The drop below assumes each core rail fed at all
 four of its pads, so every ``VDD`` and ``VSS`` pad must be bonded. It was
-found with ideal supplies at the pads and the workload's current (168.4 mW in
-run 21), leaving out the pads' own current, and scaled linearly to 1.25 times
+found with ideal supplies at the pads and the workload's current (168.3 mW in
+run 22), leaving out the pads' own current, and scaled linearly to 1.25 times
 that power. ``IOVDD`` and ``IOVSS`` were not analysed.
 
 =======  =====================  ==============  ======================  ===
 Rail     Static drop, workload  At 1.25 times   Limit                   Run
 =======  =====================  ==============  ======================  ===
-``VDD``  1.11% (13.3 mV)        1.39%           1.6%, 2% at 1.25 times  21
-``VSS``  0.75% (8.9 mV)         0.94%           1.6%, 2% at 1.25 times  21
+``VDD``  1.10% (13.3 mV)        1.38%           1.6%, 2% at 1.25 times  22
+``VSS``  0.74% (8.9 mV)         0.93%           1.6%, 2% at 1.25 times  22
 =======  =====================  ==============  ======================  ===
 
 Clocks
@@ -149,7 +149,7 @@ between the board traces of ``out_clk_fwd`` and the bus must come out of the
 receiver's margin.
 
 =====================  ======================  ===================================  =========
-Ports                  Reference edge          Requirement                          Run 21
+Ports                  Reference edge          Requirement                          Run 22
 =====================  ======================  ===================================  =========
 pixel bus              ``pix_clk`` rising at   inputs change only between 1.0 and   met at
                        its pad                 6.0 ns after the edge, and the next  every
@@ -162,16 +162,16 @@ output bus             ``out_clk_fwd`` rising  4.5 ns setup before the sampling 
 The bus is launched on the falling edge of ``out_clk``, and the receiver takes
 it on the next rising edge of ``out_clk_fwd``. The forwarded clock leaves
 through a chain of delay cells on its own leaf, which centres the bus in the
-receiver's window, and no delay cell sits on the bus itself. In run 21 (release
-1.2, final layout) the leaf delay was 4.385 ns at the slow corner, 2.751 ns at
+receiver's window, and no delay cell sits on the bus itself. In run 22 (release
+1.3, final layout) the leaf delay was 4.388 ns at the slow corner, 2.752 ns at
 the typical one and 1.865 ns at the fast one, and the worst bit had a setup
-slack of +1.699, +0.851 and +0.457 ns and a hold slack of +0.364, +1.806 and
-+2.565 ns at the slow, typical and fast corners, with 10 pF on every pin. The
+slack of +1.735, +0.874 and +0.472 ns and a hold slack of +0.352, +1.796 and
++2.559 ns at the slow, typical and fast corners, with 10 pF on every pin. The
 receiver sees ``out_clk_fwd`` that much later than ``out_clk``. In ``bist``
 mode a clock multiplexer ahead of the pad's driver takes a tap after the sixth
 delay cell (3.564, 2.233 and 1.522 ns), and the tester reads the status with a
-receive setup of 3.3 ns and a hold of 1.0 ns: in run 21 the worst bit had
-+1.301, +0.721 and +0.500 ns of setup and +0.371, +1.515 and +2.087 ns of hold
+receive setup of 3.3 ns and a hold of 1.0 ns: in run 22 the worst bit had
++1.332, +0.741 and +0.513 ns of setup and +0.364, +1.508 and +2.081 ns of hold
 at the slow, typical and fast corners.
 
 In ``scan`` and ``bist`` mode, clock multiplexers at the roots of the pixel and
@@ -262,9 +262,9 @@ order, starting at the scan-in end.
 =============================================================  ==========  ===
 Figure                                                         Value       Run
 =============================================================  ==========  ===
-flops per chain                                                739 or 740  21
-lockup latches                                                 24          21
-shift simulation of the final netlist, 128 bits per chain      pass        21
+flops per chain                                                739 or 740  22
+lockup latches                                                 24          22
+shift simulation of the final netlist, 128 bits per chain      pass        22
 =============================================================  ==========  ===
 
 Memory BIST
@@ -301,9 +301,9 @@ the status as levels after ``done`` has risen.
 ===========================================  =========================  ===
 Figure                                       Value                      Run
 ===========================================  =========================  ===
-clean run, ``rst_n`` release to ``done``     20,486 core cycles         21
+clean run, ``rst_n`` release to ``done``     20,486 core cycles         22
                                              (170.7 us at 120 MHz)
-stuck-at bit in each of the seven SRAMs      sets only that SRAM's      21
+stuck-at bit in each of the seven SRAMs      sets only that SRAM's      22
                                              fail bit
 ===========================================  =========================  ===
 
@@ -335,8 +335,11 @@ within the limits (0.183 ns slow, 0.116 ns typical), the final-netlist BIST
 passes with the slow and fast SDF, and setup with the fill extracted is
 +0.358 ns. Release 1.2 (commit 379853d) leaves the SRAM address, data and
 mask registers out of the reset, so that a reset during a table write cannot
-write another entry, and is signed off the same way (run 21). What is still
-weak in release 1.2 is listed in the README.
+write another entry, and is signed off the same way (run 21). Release 1.3
+(commit 0a2a729) places each reset synchronizer by the registers that it
+releases, so that slow-corner setup is at least +0.40 ns in ``func`` and
+``bist``, and is signed off the same way (run 22). What is still weak in
+release 1.3 is listed in the README.
 
 =======================  =========================  ========================================  ===
 Item                     Figure                     Cause                                     Run

@@ -799,6 +799,18 @@ position record into the rate product) reads worse at global route this way,
 but after detailed routing and the ECO stage it met setup at every corner
 (runs 10 to 12 compare the choices).
 
+Each reset synchronizer is placed after global placement at the point whose
+distance to the farthest register that it releases is least. That point is
+the middle of the registers' ranges in x + y and x - y, moved out of any halo
+or blockage. The buffers that timing-driven placement left on its reset net
+are removed, repair buffers the net again from the new place, and every
+driver of the tree is then sized until its output slew at the slow corner is
+under 0.25 ns. The output reset synchronizer needs this most. The beat
+registers take the falling edge, so their recovery check from it has half a
+cycle (4.17 ns in ``bist``), and they lie along the north and east edges.
+Its farthest register is then 1.82 mm away, where the placer had left it
+2.40 mm away (run 22, placement log).
+
 Spare sets are placed after global placement. A set is a flop, a NAND, a NOR,
 an inverter and a mux in one row, with a tie-low and a tie-high cell driving
 every input, and the flop held in reset. The sets lie on a grid of about 185 um,
@@ -930,6 +942,9 @@ The final layout gets these checks of our own, besides the sign-off command.
    * - ``flow/scripts/clock_slew.tcl``
      - a clock-network pin has a slew over 150 ps at the typical or fast corner,
        or over 185 ps at the slow corner, in any mode
+   * - ``tools/setup_margin.py``
+     - slow-corner setup with the final extraction is below +0.40 ns in
+       ``func`` or ``bist``
    * - fill timing
      - slow-corner setup with the fill extracted is below 0 ns in any mode
    * - output window (``flow/scripts/output_window.tcl``, step ``final``)

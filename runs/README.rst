@@ -230,16 +230,26 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - none
      - clean (``drc`` 3 of 3)
      - 1.015, 51.4% utilization
+   * - 22, make signoff from a clean checkout of release 1.3
+     - 0a2a729
+     - GDS, hand-off views, sign-off with the DRC deck (SIGNOFF PASS), every check of our own
+     - +0.528 (func, sign-off, slow corner); +0.468 bist, +2.732 scan; +0.345 bist with the fill extracted
+     - 0
+     - +0.022 (every mode, fast corner)
+     - none
+     - clean (``drc`` 3 of 3)
+     - 1.017, 51.5% utilization
 
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``
 (``flow/scripts/layout_png.py`` at 640 pixels).
 
-``signoff.csv`` holds the main figures of run 21 (release 1.2), written by
-the ``--record`` option of the sign-off run inside run 21's ``make signoff``;
+``signoff.csv`` holds the main figures of run 22 (release 1.3), written by
+the ``--record`` option of the sign-off run inside run 22's ``make signoff``;
 a later run's ``record`` check compares against it. Release 1.0's figures (run
-16) are in ``r16_clean_signoff.rst`` and release 1.1's (run 19) in
-``r19_release_1_1.rst``. The final GDS of run 17 is ``layout_r17.png``, that
-of run 18 ``layout_r18.png``, that of run 19 ``layout_r19.png`` and that of
-run 21 ``layout_r21.png``.
+16) are in ``r16_clean_signoff.rst``, release 1.1's (run 19) in
+``r19_release_1_1.rst`` and release 1.2's (run 21) in
+``r21_release_1_2.rst``. The final GDS of run 17 is ``layout_r17.png``, that
+of run 18 ``layout_r18.png``, that of run 19 ``layout_r19.png``, that of
+run 21 ``layout_r21.png`` and that of run 22 ``layout_r22.png``.

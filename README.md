@@ -6,59 +6,101 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. Release 1.2 (commit 379853d) is signed off:
+seven SRAMs, clocked at 120 MHz. Release 1.3 (commit 0a2a729) is signed off:
 one `make signoff` from a clean checkout of that commit in a sibling clone
-(run 21) rebuilt every stage from the RTL to the GDS and the hand-off views,
+(run 22) rebuilt every stage from the RTL to the GDS and the hand-off views,
 the sign-off command gave SIGNOFF PASS there with `lock` judged, and every
-check of our own passed (section "Release 1.2"). Releases 1.1 (b4446fa, run
-19) and 1.0 (0873a37, run 16) are signed off too and stay buildable from their
-commits (section "Releases").
+check of our own passed (section "Release 1.3"). Releases 1.2 (379853d, run
+21), 1.1 (b4446fa, run 19) and 1.0 (0873a37, run 16) are signed off too and
+stay buildable from their commits (section "Releases").
 
-![Final layout of release 1.2](runs/layout_r21.png)
+![Final layout of release 1.3](runs/layout_r22.png)
 
-The picture is the final GDS of run 21 (`flow/scripts/layout_png.py`): seal
+The picture is the final GDS of run 22 (`flow/scripts/layout_png.py`): seal
 ring, pad ring, the three SRAM strips, the core with metal fill, and the
 monitor keep-out as the empty square at the north-east.
 
 ## Targets
 
-Release 1.2 figures come from run 21, `make signoff` from a clean checkout of
-379853d in a sibling clone (its sign-off run with `--record`, and our own
-checks that `make signoff` runs; `runs/r21_release_1_2.rst`). Release 1.1
-figures come from run 19 in the same way (`runs/r19_release_1_1.rst`), and
-release 1.0's from run 16 (`runs/r16_clean_signoff.rst` and section
-"Release 1.0"). Records are in `runs/`.
+Release 1.3 figures come from run 22, `make signoff` from a clean checkout of
+0a2a729 in a sibling clone (its sign-off run with `--record`, and our own
+checks that `make signoff` runs; `runs/r22_release_1_3.rst`). Release 1.2
+figures come from run 21 in the same way (`runs/r21_release_1_2.rst`),
+release 1.1's from run 19 (`runs/r19_release_1_1.rst`) and release 1.0's from
+run 16 (`runs/r16_clean_signoff.rst` and section "Release 1.0"). Records are
+in `runs/`.
 
-| Target | Specification | Release 1.2: run 21 (379853d) | Release 1.1: run 19 (b4446fa) |
+| Target | Specification | Release 1.3: run 22 (0a2a729) | Release 1.2: run 21 (379853d) |
 | --- | --- | --- | --- |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | core: func +0.591 ns, scan +1.658 ns, bist +0.313 ns (typical and fast corners: func +2.914 and +3.829); output ports in section "Release 1.2" | core: func +0.667 ns, scan +2.344 ns, bist +0.571 ns (typical and fast corners: func +3.046 and +3.907); output ports in section "Revision 1.1" |
-| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: +0.021 ns in every mode; typical +0.085; slow corner: func +0.144, scan +0.059, bist +0.163 | fast corner: +0.033 ns in every mode; typical +0.095; slow corner: func +0.124, scan +0.088, bist +0.195 |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | core: func +0.528 ns, scan +2.732 ns, bist +0.468 ns (typical and fast corners: func +2.921 and +3.823); at least +0.40 ns in func and bist (`make setup-margin`); output ports in section "Release 1.3" | core: func +0.591 ns, scan +1.658 ns, bist +0.313 ns (typical and fast corners: func +2.914 and +3.829); output ports in section "Release 1.2" |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: +0.022 ns in every mode; typical +0.075; slow corner: func +0.109, scan +0.115, bist +0.145 | fast corner: +0.021 ns in every mode; typical +0.085; slow corner: func +0.144, scan +0.059, bist +0.163 |
 | Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss |
-| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | PASS at every corner, func at least +0.364 ns (section "Release 1.2") | PASS at every corner, func at least +0.358 ns (section "Revision 1.1") |
+| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | PASS at every corner, func at least +0.352 ns (section "Release 1.3") | PASS at every corner, func at least +0.364 ns (section "Release 1.2") |
 | Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`, bench) | 1.0 (`full_rate`, bench) |
 | Latency, pixel in to beat out | at most 24 core cycles | 22.2 worst over all runs (bench) | 22.2 worst over all runs (bench) |
-| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells, 5,943 registers), cell area 1.015 mm2 | 109,860 synthesised cells with buffers and ties at `NUM_WIDTHS = 3`, cell area 1.014 mm2 |
-| Starting core utilization | die set by the ring or by 53% | ring sets the die; 51.4% of the core on the final layout | ring sets the die; 51.4% of the core on the final layout |
+| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells), cell area 1.017 mm2 | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells, 5,943 registers), cell area 1.015 mm2 |
+| Starting core utilization | die set by the ring or by 53% | ring sets the die; 51.5% of the core on the final layout | ring sets the die; 51.4% of the core on the final layout |
 | Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) |
-| Scan | eight chains, balanced, lockup latches | 8 chains of 739 or 740 flops, 44 of them on the falling edge, 3 lockup latches each; shift through the final netlist passes | 8 chains of 737 or 738 flops, 44 of them on the falling edge; shift through the final netlist passes |
-| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.11% (13.3 mV), VSS 0.75% (8.94 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail | VDD 1.11% (13.3 mV), VSS 0.75% (9.04 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail |
-| Power on the workload | reported | 168.4 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs, 28.8 mW in the clock trees | 168.9 mW (split by group not read for this run) |
+| Scan | eight chains, balanced, lockup latches | 8 chains of 739 or 740 flops, 44 of them on the falling edge, 3 lockup latches each; shift through the final netlist passes | 8 chains of 739 or 740 flops, 44 of them on the falling edge, 3 lockup latches each; shift through the final netlist passes |
+| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.10% (13.3 mV), VSS 0.74% (8.89 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.38% and 0.93%); fed from the four pads of each rail | VDD 1.11% (13.3 mV), VSS 0.75% (8.94 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail |
+| Power on the workload | reported | 168.3 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs, 28.7 mW in the clock trees | 168.4 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs, 28.8 mW in the clock trees |
 | Antenna | clean | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) |
 | Density after fill | within the rules | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run |
-| Decap | at least 5% of free row area | 10.32% (`tools/check_decap.py`) | 10.36% (`tools/check_decap.py`) |
+| Decap | at least 5% of free row area | 10.34% (`tools/check_decap.py`) | 10.32% (`tools/check_decap.py`) |
 | Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) |
 | TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | PASS (`tools/check_tm2_spacing.py`) |
-| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3, 4084 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items | DRC clean (`drc` 3 of 3, 6227 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items |
-| Clock-pin slew | at most 150 ps at the typical corner | every clock-network pin from the pads' core pins, 9,837 in func: 0.116 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 | every clock-network pin from the pads' core pins, 9,861 in func: 0.116 ns worst at the typical corner (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 |
-| SRAM output load | within each macro's 64 fF | worst 17.28 fF (`u_state_1` `A_DOUT[17]`), mean 10.60 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | worst 15.60 fF (`u_state_0` `B_DOUT[13]`), mean 10.56 fF over 304 pins (`flow/scripts/sram_loads.tcl`) |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3, 3811 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items | DRC clean (`drc` 3 of 3, 4084 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items |
+| Clock-pin slew | at most 150 ps at the typical corner | every clock-network pin from the pads' core pins, 9,816 in func: 0.119 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 | every clock-network pin from the pads' core pins, 9,837 in func: 0.116 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 |
+| SRAM output load | within each macro's 64 fF | worst 17.31 fF (`u_state_0` `B_DOUT[9]`), mean 10.44 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | worst 17.28 fF (`u_state_1` `A_DOUT[17]`), mean 10.60 fF over 304 pins (`flow/scripts/sram_loads.tcl`) |
 | Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit |
 | Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 28 of 30 and 19 of 20 | pass; 100% and 100%; 28 of 30 and 19 of 20 |
-| Reset during a gamma or position write | the write completes or is dropped whole, and every other entry keeps its value | `make reset-write` PASS: 40 trials, 12 of them with a table enable high as `rst_n` falls, no SRAM address, data or mask input moved and no other entry changed | not met: the same run fails on the release 1.1 RTL (12 of 12 resets with an enable high cleared the address and data) |
+| Reset during a gamma or position write | the write completes or is dropped whole, and every other entry keeps its value | `make reset-write` PASS: 40 trials, 12 of them with a table enable high as `rst_n` falls, no SRAM address, data or mask input moved and no other entry changed | `make reset-write` PASS: 40 trials, 12 of them with a table enable high as `rst_n` falls, no SRAM address, data or mask input moved and no other entry changed |
+
+## Release 1.3
+
+Release 1.3 is commit 0a2a729, and the later commits that record run 22
+change only documents and run records. It changes only the placement stage
+and adds a check. Each reset synchronizer is placed at the point nearest the
+farthest register that it releases, its reset net is buffered again from
+there through a `sg13g2_buf_8` beside the bypass mux, and every driver of the
+reset tree is sized to under 0.25 ns of slew at the slow corner
+(specification, "Floorplan"). `make setup-margin`, in `make signoff`, fails
+when slow-corner setup in func or bist is under +0.40 ns, the revision 1.1
+target. On release 1.2's layout it fails, with bist at +0.313 ns on the beat
+registers' recovery check from the output reset synchronizer. The RTL, the
+constraints, the pinout and `NUM_WIDTHS = 3` are those of release 1.2.
+
+Run 22 (`runs/r22_release_1_3.rst`) is `make signoff` in a fresh clone of
+0a2a729 with `build/` linked to an empty folder. It rebuilt every stage from
+synthesis to the GDS with seal ring and fill, the ECO stage and the hand-off
+views, ran the sign-off command and our own checks, and took 3 h 2 min (06:02 to 09:04).
+
+| Target of revision 1.1, kept in 1.3 | Goal | Release 1.2: run 21 (379853d) | Release 1.3: run 22 (0a2a729) |
+|---|---|---|---|
+| Slow-corner setup, func and bist | at least +0.40 ns | func +0.591, bist +0.313 ns (scan +1.658) | func +0.528 ns on `u_lane_1.reach_low_c14[21]`, bist +0.468 ns on `u_output_if.out_data_q[16]` from the output FIFO, scan +2.732 (met) |
+| Recovery of the beat registers from the output reset synchronizer, bist, slow | (within the line above) | +0.313 ns | +2.710 ns (a probe of the final layout with its extraction, `runs/r22_release_1_3.rst`) |
+| Hold, every corner and mode | at least 0 | +0.021 ns worst | +0.022 ns worst (every mode, fast corner); slow +0.109 / +0.115 / +0.145, typical +0.075 (func / scan / bist) (met) |
+| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func +0.400, scan +1.193, bist +0.090 ns | func +0.469, scan +2.252, bist +0.345 ns (met) |
+| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | setup +1.699 / +0.851 / +0.457, hold +0.364 / +1.806 / +2.565 ns | setup +1.735 / +0.874 / +0.472, hold +0.352 / +1.796 / +2.559 ns (slow / typ / fast), no delay cell on the bus; leaf delay 4.388 / 2.752 / 1.865 ns (met) |
+| Output window in bist | 1.0 ns hold kept, largest receive setup | 3.3 ns receive setup; setup +1.301 / +0.721 / +0.500, hold +0.371 / +1.515 / +2.087 ns | 3.3 ns receive setup; setup +1.332 / +0.741 / +0.513, hold +0.364 / +1.508 / +2.081 ns (met) |
+| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | 0.183 / 0.116 / 0.089 ns | 0.183 / 0.119 / 0.098 ns (slow / typ / fast), 0 pins over in every mode (met) |
+| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | met, 20,486 core cycles | slow and fast SDF: the clean run passes in 20,486 core cycles, and a stuck-at bit in each of the seven SRAMs sets only its own fail bit (met) |
+| Latency | at most 24 core cycles | 22.2 (bench) | 22.2 (bench) |
+
+Sign-off of run 22: `SIGNOFF PASS comal_odc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with `lock` (2 of 2) judged against the
+locked copy beside the clone, `drc` 3 of 3 (3811 s), `lvs` 22 of 22, `goals` 3 of 3 and
+`slack` 60 of 60. It was not run with `--release`. Our own checks in the same
+`make signoff`: floorplan and keep-out (utilization 51.5%), scan shift (8 chains of 739 or 740 flops, 44 on the falling edge), four-state (1997 samples), reset-write (40 trials, 12 with an enable high), spares (145.7 um), decap (10.34%), TopMetal2 spacing, setup margin, fill timing, clock-network slew, output window in every mode at every corner, and the BIST with flop delays alone and with the slow and fast SDF, all PASS; `make signoff: every check passed`.
+
+Other figures of run 22: power 168.3 mW on the workload; IR drop VDD 1.10% (13.3 mV), VSS 0.74% (8.89 mV);
+cell area 1.017 mm2 (about 2,300 um2 more than run 21; the reset tree sizing
+added 2,240 um2 at placement), core 3.412 mm2, die 2580 x 2580 um; 109,459 synthesised cells.
+Mutants 28 of 30 and 19 of 20 (survivors as in release 1.1), coverage 100% of
+lines and branches. `runs/signoff.csv` is recorded from run 22.
 
 ## Release 1.2
 
-Release 1.2 is commit 379853d, and the later commits that record run 21
-change only documents and run records. In release 1.1 a core reset that fell during a
+Release 1.2 is commit 379853d, signed off by run 21. In release 1.1 a core reset that fell during a
 gamma or position table write could write another entry of that table: the
 reset cleared the SRAM address, data and mask registers asynchronously
 together with the enables, inside the SRAM's setup window. These registers now
@@ -103,7 +145,7 @@ locked copy beside the clone, `drc` 3 of 3 (4084 s), `lvs` 22 of 22, `goals` 3 o
 Other figures of run 21: power 168.4 mW on the workload; IR drop VDD 1.11% (13.3 mV), VSS 0.75% (8.94 mV);
 cell area 1.015 mm2, core 3.412 mm2, die 2580 x 2580 um; 109,459 synthesised
 cells. Mutants 28 of 30 and 19 of 20 (survivors as in release 1.1), coverage 100% of lines and branches.
-`runs/signoff.csv` is recorded from run 21.
+Run 21's layout is `runs/layout_r21.png`.
 
 
 ## Revision 1.1
@@ -154,8 +196,8 @@ delays alone and with the slow and fast SDF.
 Other figures of run 19: power 168.9 mW on the workload (release 1.0: 162.9);
 IR drop VDD 1.11% (13.3 mV), VSS 0.75% (9.04 mV); cell area 1.014 mm2, core
 3.412 mm2, die 2580 x 2580 um; 109,860 synthesised cells. Mutants 28 of 30 and
-19 of 20, coverage 100% of lines and branches. `runs/signoff.csv` is recorded
-from run 19.
+19 of 20, coverage 100% of lines and branches. `runs/signoff.csv` was recorded
+from run 19 then.
 
 Run 18's layout is `runs/layout_r18.png`, run 19's `runs/layout_r19.png`.
 
@@ -163,6 +205,7 @@ Run 18's layout is `runs/layout_r18.png`, run 19's `runs/layout_r19.png`.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
+| 1.3 (reset synchronizer placement) | 0a2a729 | 22, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.2 (reset during table writes) | 379853d | 21, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.1 (timing robustness) | b4446fa | 19, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.0 | 0873a37 | 16, `make signoff` from a clean checkout | SIGNOFF PASS, plainly and with `--release`; every check of our own passed |
@@ -234,8 +277,8 @@ the reference model's checks, a four-state run and the reset-write run of the
 RTL, the bench with coverage and mutants through the sign-off command, the
 cell count, synthesis and the flow through placement, the early sign-off run
 on the placed database, the floorplan check and the scan shift simulation.
-From a clean checkout with an empty home folder it took 12 min 18 s (commit
-379853d), beside a running `make signoff`.
+From a clean checkout with an empty home folder it took 13 min 42 s (commit
+0a2a729), beside a running `make signoff`.
 
 | Target | What it does |
 |---|---|
@@ -255,6 +298,7 @@ From a clean checkout with an empty home folder it took 12 min 18 s (commit
 | `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, SDC per mode, scan chains, pinout and spare map, each read back by the tool that consumes it |
 | `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit in each of the seven SRAMs, with flop delays alone and with the slow and fast SDF |
 | `make clock-slew` | slew at every clock-network pin from the clock pads, each mode and corner |
+| `make setup-margin` | slow-corner setup in func and bist on the final layout with its extraction, at least +0.40 ns |
 | `make fill-timing` | slow-corner setup in every mode with the GDS fill extracted as grounded wires |
 | `make output-window` | output setup and hold of every bit to `out_clk_fwd` on the final layout, each mode and corner, at least +0.3 ns, and the bist tap mux |
 | `make signoff` | every stage from a clean build, the hand-off views, `signoff run`, and the checks of our own on the final layout |
@@ -275,7 +319,9 @@ detailed routing 49 min, the ECO stage 18 min, the final stage 40 min),
 checks. In run 21 it took 3 h 14 min: 1 h 31 min to the
 hand-off views (global and detailed routing 33 min, the ECO stage 16 min),
 68 min for the sign-off command (DRC 4084 s of it) and 35 min for our own
-checks.
+checks. In run 22 it took 3 h 2 min: 1 h 22 min to the hand-off views
+(global and detailed routing 26 min, the ECO stage 8 min), 64 min for the
+sign-off command (DRC 3811 s of it) and 37 min for our own checks.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in
@@ -294,7 +340,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `tb/`, `tests/cases/` | top-level testbench and directed cases (generated by `tools/gen_cases.py`) |
 | `tests/four_state`, `tests/reset_write`, `tests/scan`, `tests/bist_netlist` | four-state, reset-during-write, scan shift and final-netlist BIST benches |
 | `flow/` | ORFS synthesis settings, SDC by mode, and the stage scripts from floorplan to hand-off |
-| `tools/` | generators, the scan shift driver, and the spare, decap and TopMetal2 checks |
+| `tools/` | generators, the scan shift driver, and the setup margin, fill timing, clock slew, spare, decap and TopMetal2 checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
 
@@ -311,17 +357,20 @@ clean builds (`r14_clean_build.rst`, `r16_clean_signoff.rst`), the metal fill
 (`r10_output_window.rst`), the IR drop (`ir_drop.rst`) and the final-netlist
 BIST (`bist_netlist.rst`), revision 1.1 from its first pass to its
 sign-off (`r17_revision_1_1.rst`, `r18_release_1_1.rst`,
-`r19_release_1_1.rst`), and release 1.2 (`r20_reset_scope.rst`,
-`r21_release_1_2.rst`).
+`r19_release_1_1.rst`), release 1.2 (`r20_reset_scope.rst`,
+`r21_release_1_2.rst`) and release 1.3 (`r22_release_1_3.rst`).
 
-Known weaknesses of release 1.2 (run 21):
+Known weaknesses of release 1.3 (run 22):
 
-- Slow-corner setup in bist is +0.313 ns, under the +0.40 ns goal of
-  revision 1.1 (sign-off passes). The path is the recovery check of the beat
-  registers from the output reset synchronizer, half of the 8.333 ns bist
-  cycle. The synchronizer sits near the middle of the core, about 1 mm from
-  the `out_clk` leaf that clocks it and from the beat registers. Placing it by
-  that leaf is the change for the next layout.
+- The ECO stage's setup repair times func only. A setup miss that only bist
+  has is listed in every round but not mended, so such a miss reaches
+  sign-off, where `make setup-margin` fails on it. In run 22 the worst bist
+  endpoint (+0.468 ns, `u_output_if.out_data_q[16]`, a half-cycle path from
+  the output FIFO) was above the target without repair.
+- The removal checks from the reset synchronizers lose margin with the faster
+  reset trees: at the fast corner in bist they are +0.390 ns (output),
+  +0.385 ns (core) and +0.345 ns (pixel), against +0.989, +0.314 and
+  +0.454 ns in run 21 (`runs/r22_release_1_3.rst`).
 - `make reset-write` runs on the RTL with zero delays. It shows that no SRAM
   address, data or mask input moves when `rst_n` falls with an enable high.
   The enables themselves still fall there, and that the SRAM then writes the
