@@ -141,6 +141,18 @@ Every other check passed as in run 21, and ``lock`` (2 of 2) was judged
 against the locked copy beside the clone. The notes that qualify a pass are
 those of run 21.
 
+After ``make signoff`` the command ran once more in the clone on the same
+build, with ``--release`` and its own ``--out``::
+
+   PASS  drc          3 of 3 items passed, 1670 s
+   PASS  lvs          22 of 22 items passed, 2347 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS comal_odc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` compared the figures with the ``runs/signoff.csv`` that the first
+run had written. In this mode the DRC ran without the kit's extra rules
+("this is a release of over 10,000 cells"), which the plain run had.
+
 Worst slack per mode and corner from the sign-off run's timing tables
 (``timing/MODE/CORNER/sta.tsv``), in ns, core paths and output ports apart:
 

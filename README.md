@@ -89,7 +89,11 @@ views, ran the sign-off command and our own checks, and took 3 h 2 min (06:02 to
 
 Sign-off of run 22: `SIGNOFF PASS comal_odc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with `lock` (2 of 2) judged against the
 locked copy beside the clone, `drc` 3 of 3 (3811 s), `lvs` 22 of 22, `goals` 3 of 3 and
-`slack` 60 of 60. It was not run with `--release`. Our own checks in the same
+`slack` 60 of 60. Run afterwards in the clone on the same build with
+`--release` (its own `--out`), it gave `SIGNOFF PASS comal_odc: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`, with `record` 17 of 17
+against the `runs/signoff.csv` that run 22 wrote; in that mode the DRC runs
+without the kit's extra rules, which the plain run had. Our own checks in the same
 `make signoff`: floorplan and keep-out (utilization 51.5%), scan shift (8 chains of 739 or 740 flops, 44 on the falling edge), four-state (1997 samples), reset-write (40 trials, 12 with an enable high), spares (145.7 um), decap (10.34%), TopMetal2 spacing, setup margin, fill timing, clock-network slew, output window in every mode at every corner, and the BIST with flop delays alone and with the slow and fast SDF, all PASS; `make signoff: every check passed`.
 
 Other figures of run 22: power 168.3 mW on the workload; IR drop VDD 1.10% (13.3 mV), VSS 0.74% (8.89 mV);
@@ -205,7 +209,7 @@ Run 18's layout is `runs/layout_r18.png`, run 19's `runs/layout_r19.png`.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 1.3 (reset synchronizer placement) | 0a2a729 | 22, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
+| 1.3 (reset synchronizer placement) | 0a2a729 | 22, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, plainly and with `--release`; every check of our own passed |
 | 1.2 (reset during table writes) | 379853d | 21, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.1 (timing robustness) | b4446fa | 19, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.0 | 0873a37 | 16, `make signoff` from a clean checkout | SIGNOFF PASS, plainly and with `--release`; every check of our own passed |
@@ -277,8 +281,8 @@ the reference model's checks, a four-state run and the reset-write run of the
 RTL, the bench with coverage and mutants through the sign-off command, the
 cell count, synthesis and the flow through placement, the early sign-off run
 on the placed database, the floorplan check and the scan shift simulation.
-From a clean checkout with an empty home folder it took 13 min 42 s (commit
-0a2a729), beside a running `make signoff`.
+From a clean checkout with an empty home folder it took 15 min 46 s (commit
+1de47f4), beside a running sign-off command.
 
 | Target | What it does |
 |---|---|
@@ -379,8 +383,8 @@ Known weaknesses of release 1.3 (run 22):
 - The `pix_clk` pad's own core pin has 0.183 ns of slew at the slow corner,
   2 ps inside the 185 ps limit. It is the pad's output into the buffer beside
   it, and nothing inside the trees moves it.
-- The sign-off command was not run with `--release` on run 21 or run 19
-  (release 1.0 had both runs).
+- The sign-off command was run with `--release` on run 22 and run 16 only,
+  not on run 21 or run 19.
 - Three mutants survive (28 of 30 killed overall and 19 of 20 in control
   logic), and the locked bench cannot get new tests: `u_coeff.valid_c8`
   stuck at 1, which only keeps the coefficient unit's clock gate open so that
