@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/sdc/*.sdc))
 COMMON := flow/scripts/common.tcl
 
-.PHONY: cts route eco final gds handoff bist-netlist fill-timing setup-margin clock-slew output-window all ci model-check four-state reset-write bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
+.PHONY: cts route eco final gds handoff bist-netlist bist-rtl sparse antenna-strict fill-timing setup-margin clock-slew output-window all ci model-check four-state reset-write bench size early check-floorplan scan-check synth floorplan pdn place signoff clean FORCE
 
 all: place
 
@@ -43,9 +43,10 @@ model-check:
 reset-write:
 	tests/reset_write/run.sh build/reset_write
 
-# Bench on the RTL, through the sign-off command
+# Bench on the RTL, and the planted faults that it or an own test must catch,
+# through the sign-off command
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage,faults --out build/signoff_bench
 
 # Synthesis through ORFS, then our own stages
 synth: $(BUILD)/1_synth.odb
@@ -216,6 +217,19 @@ bist-netlist: $(BUILD)/6_final.odb
 	tests/bist_netlist/run.sh --corner slow --jobs 4 $(BUILD)/6_final.v build/bist_netlist_slow all
 	tests/bist_netlist/run.sh --corner fast --jobs 4 $(BUILD)/6_final.v build/bist_netlist_fast all
 
+# Memory BIST on the RTL, clean and with a stuck-at bit in each SRAM
+bist-rtl:
+	tests/bist_netlist/run.sh --jobs 4 rtl build/bist_rtl all
+
+# The sparse case on the RTL in Icarus: one-pixel lines and single state fills
+sparse:
+	tests/sparse/run.sh build/sparse
+
+# Antenna ratios on the final GDS, with a diode counted only on the layers
+# that join it, the wire and gates inside the SRAMs included
+antenna-strict: $(BUILD)/6_final.gds
+	python3 tools/antenna_strict.py $(BUILD) --work build/antenna_strict
+
 # Slew at every clock-network pin from the clock pads to the clock pins, every mode and corner
 clock-slew: $(BUILD)/6_final.odb
 	COMAL_BUILD=$(BUILD) python3 tools/clock_slew.py --work build/clock_slew
@@ -248,7 +262,7 @@ fill-timing: $(BUILD)/6_final.gds
 	$$PYTHON_EXE tools/fill_timing.py $(BUILD) --work build/fill_timing
 
 # What CI runs on every landing
-ci: model-check four-state reset-write bench size place early check-floorplan scan-check
+ci: model-check four-state reset-write bist-rtl sparse bench size place early check-floorplan scan-check
 
 # The whole sign-off from a clean build: every stage to the GDS with seal ring
 # and fill, the hand-off views, the sign-off command and the project's own
@@ -258,6 +272,7 @@ FINAL := $(BUILD)/6_final
 
 signoff: gds handoff
 	@failed=""; \
+	python3 tools/antenna_strict.py $(BUILD) --work build/antenna_strict > build/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) --record --out build/signoff || failed="$$failed sign-off"; \
 	openroad -exit -no_init -threads $(THREADS) -python flow/scripts/check_floorplan.py $(FINAL).odb || failed="$$failed floorplan"; \
 	COMAL_BUILD=$(BUILD) python3 tools/scan_shift.py --odb $(FINAL).odb --work build/scan_final || failed="$$failed scan-shift"; \
@@ -273,6 +288,8 @@ signoff: gds handoff
 	tests/bist_netlist/run.sh --jobs 4 $(FINAL).v build/bist_netlist all || failed="$$failed bist"; \
 	tests/bist_netlist/run.sh --corner slow --jobs 4 $(FINAL).v build/bist_netlist_slow all || failed="$$failed bist-slow"; \
 	tests/bist_netlist/run.sh --corner fast --jobs 4 $(FINAL).v build/bist_netlist_fast all || failed="$$failed bist-fast"; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	cat build/antenna_strict.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff: every check passed"
 

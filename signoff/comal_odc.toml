@@ -113,3 +113,23 @@ reason = "in bist mode the pixel bus is unused: its capture registers run on cor
 [[timing.offset]]
 name = ["u_output_if.out_data_q*", "u_output_if.out_valid_q*"]
 reason = "the output bus is launched on the falling edge of out_clk, half a cycle ahead of the capture edge of out_clk_fwd; the leaf delay on out_clk_fwd sets its window"
+
+# Faults that an own test must catch
+[[fault]]
+name = "mbist_gamma_1_compare"
+patch = "tests/faults/mbist_gamma_1_compare.patch"
+command = "make bist-rtl"
+says = "bist netlist: FAIL"
+
+[[fault]]
+name = "lane_busy_c12"
+patch = "tests/faults/lane_busy_c12.patch"
+command = "make sparse"
+says = "sparse: FAIL"
+
+# One-pixel lines and single state fills, each token alone in a lane
+[[extra_bench]]
+top = "comal_odc_sparse_tb"
+files = ["tests/sparse/sparse_tb.sv"]
+plusargs = ["+test=sparse"]
+timescale = "1ns/1ps"

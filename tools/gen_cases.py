@@ -1060,6 +1060,105 @@ def check_fill_reset(records, beats, runs, num_widths, **_):
                     f"fill_reset: lane {l} of column {record['column']} hides a fill")
 
 
+# Lines of one pixel, and single state fills of column 0 in blanking. Every
+# token passes the lane pipeline alone, with no neighbour to keep its clock
+# running. Each entry gives the filled lane (None for a blanking without a
+# fill), the gaps from the last pixel to the blanking's words and from them to
+# the next pixel, and the line periods of the frame that follows.
+SPARSE_FRAMES = (
+    (None, 40, 40, (32, 45, 33)),
+    (0, MIN_GAP, MIN_GAP, (32, 64)),
+    (1, 40, 300, (40,)),
+    (2, MIN_GAP, MIN_GAP, (33, 32, 50)),
+    (None, MIN_GAP, 40, (32,)),
+    (0, 100, 100, (32,)),
+    (1, MIN_GAP, MIN_GAP, (32, 32)),
+    (2, 64, 500, (64, 40)),
+)
+SPARSE_SPREAD = 0x2000
+
+
+class FillLog(cm.ComalModel):
+    """model that keeps every state fill with the voltage it replaces"""
+
+    def __init__(self, num_widths=3):
+        self.fills = []
+        super().__init__(num_widths)
+
+    def write(self, value):
+        if self.target in cm.TARGET_STATE:
+            l = self.target - cm.TARGET_STATE[0]
+            column = self.address & 0x3FF
+            self.fills.append(dict(ordinal=self.ordinal, lane=l, column=column,
+                                   old=self.state[l][column], voltage=value))
+        super().write(value)
+
+
+def build_sparse(rng, num_widths):
+    tables = gamma_tables(rng)
+    k, d = panel_record(0)
+    coefs = cm.coefficients(k, d, 0x100, cm.DEFAULT_WIDTH_TIMES[:num_widths])
+    stream = Stream()
+    for lane, lead, trail, periods in SPARSE_FRAMES:
+        model = cm.ComalModel(num_widths)
+        model.run(stream.runs())
+        before = [model.state[l][0] for l in range(cm.LANES)]
+        parts = []
+        if stream.last_pixel is None:
+            parts += ["gamma tables", gamma_words(tables),
+                      "position record of column 0", position_words(0, [(k, d)])]
+        if lane is None:
+            first = random_pixels(rng, 1)[0]
+        else:
+            voltage = before[lane]
+            while abs(voltage - before[lane]) < SPARSE_SPREAD:
+                voltage = rng.randrange(1 << 16)
+            after = list(before)
+            after[lane] = voltage
+            parts += [f"state fill of column 0 in lane {lane}",
+                      [set_address(cm.TARGET_STATE[lane], 0), write_data(voltage)]]
+            first = pick_pixel(rng, 0, model.frame_term ^ 1, tables, coefs, after, [before])
+        stream.vertical(*parts, lead=lead, trail=trail)
+        stream.frame()
+        stream.line([first], periods[0])
+        for period in periods[1:]:
+            stream.line(random_pixels(rng, 1), period)
+    stream.tail()
+    return stream
+
+
+def check_sparse(records, beats, runs, num_widths, **_):
+    found = bursts(runs)
+    lines = [burst for burst in found if burst[0] == "pixel"]
+    require(all(burst[1] == burst[2] for burst in lines), "sparse: a line holds more than one pixel")
+    require(len(beats) == len(lines) == sum(len(entry[3]) for entry in SPARSE_FRAMES),
+            "sparse: every line gives one beat")
+    require(len({r["beat"].frame for r in records}) == len(SPARSE_FRAMES), "sparse: frames")
+
+    logger = FillLog(num_widths)
+    logger.run(runs)
+    fills = logger.fills
+    require(sorted({fill["lane"] for fill in fills}) == list(range(cm.LANES)), "sparse: every lane filled")
+    require(len(fills) == sum(1 for entry in SPARSE_FRAMES if entry[0] is not None), "sparse: fills")
+
+    # One fill in each blanking
+    blanking = [fill["ordinal"] for fill in fills]
+    require(len(set(blanking)) == len(blanking), "sparse: two fills in one blanking")
+
+    for fill in fills:
+        lane = fill["lane"]
+        reader = next((r for r in records if r["beat"].ordinal >= fill["ordinal"]), None)
+        require(reader is not None and reader["beat"].ordinal == fill["ordinal"] and
+                reader["column"] == fill["column"] and reader["lanes"][lane][3] == fill["voltage"],
+                f"sparse: the line after the fill in lane {lane} does not read it")
+        previous = [v_prev for _, _, _, v_prev, _ in reader["lanes"]]
+        previous[lane] = fill["old"]
+        unfilled = recompute(reader, prev=previous)
+        require(lane_field(unfilled, lane) != lane_field(reader["beat"].word, lane),
+                f"sparse: lane {lane} of pixel {reader['beat'].ordinal} hides its fill")
+    check_variants("sparse", runs, num_widths, beats, [FillIgnored])
+
+
 CASES = {
     "workload": (11, build_workload, check_workload,
                  "power and drop workload, full-scale codes alternating by line"),
@@ -1081,6 +1180,8 @@ CASES = {
                      "configuration address left on each register while pixels and other words pass"),
     "fill_reset": (20, build_fill_reset, check_fill_reset,
                    "short first line that shows a state fill left over from before a reset"),
+    "sparse": (21, build_sparse, check_sparse,
+               "one-pixel lines and single state fills, each alone in the lane pipeline"),
 }
 
 
