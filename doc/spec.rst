@@ -820,6 +820,17 @@ than 150 um from a set's centre.
 Decap cells fill about a tenth of the free row area before detailed routing,
 and the rest of the rows get plain fill.
 
+An SRAM input's gate is small (0.20 um2 on an address pin), and the metal
+inside the macro already takes up to 41% of its 200 antenna ratio, which
+``check_antennas`` does not see. A diode protects a gate only from the layer
+that joins it, and the router may join an SRAM input to its driver on a high
+layer only. So before global routing every SRAM input gets an
+``sg13g2_antennanp`` at the halo edge in line with its pin, and every gate that
+an SRAM output drives gets one beside it. That makes 1,496 and 304 diodes.
+``tools/antenna_strict.py`` then reads the final GDS with a copy of the kit's
+antenna deck in which a diode, or a driver's drain, counts only on the layers
+whose wiring already reaches it, with the metal and gates inside the SRAMs.
+
 The GDS gets the kit's seal ring with its outer edge on the die edge, and
 tiled fill on Activ, GatPoly and Metal1 to TopMetal2 from our own script. Fill
 stays 5 um inside the seal ring and 1 um outside the keep-out, and keeps off
@@ -925,6 +936,18 @@ at six phases in each of C1, C2 and C3 of a gamma write and of a position write,
 and fails if an SRAM's address, data or mask input moves as ``rst_n`` falls
 while its enable is high, or if any other table entry changes.
 
+A second bench, ``tests/sparse/sparse_tb.sv``, replays the ``sparse`` case:
+one-pixel lines and single state fills of column 0, each followed 32 or more
+``pix_clk`` cycles later by a pixel of that column. Every token then passes
+the lane pipeline alone, so a lane whose clock gate stops with a token still
+inside shows as a late or missing beat or as a pixel that misses its fill.
+The bench compares every beat, fails on a latency over 24 core cycles, and
+runs under the sign-off command's coverage and mutants checks. In CI
+``tests/bist_netlist/run.sh`` also runs the memory BIST on the RTL, clean and
+with a stuck-at bit in each SRAM. ``tests/faults/`` holds one-line faults that
+passed every earlier test, and the sign-off command's ``faults`` check plants
+each in a copy of the project and requires the named test to fail.
+
 The final layout gets these checks of our own, besides the sign-off command.
 
 .. list-table::
@@ -952,6 +975,10 @@ The final layout gets these checks of our own, besides the sign-off command.
        slack to ``out_clk_fwd`` at any corner in any mode with the final
        extraction, the bist tap mux is missing or times the wrong input, or a
        pin of the forwarded leaf is over its slew limit
+   * - ``tools/antenna_strict.py``
+     - a gate in the final GDS, SRAMs included, has a cumulative metal or via
+       ratio at or above the kit's limit (200 for metal, 20 for vias) from the
+       wiring that joins it to no diode yet
    * - ``tools/check_spares.py``
      - a point of the core outside the keep-out lies more than 150 um from a
        complete spare set

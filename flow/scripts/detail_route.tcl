@@ -9,6 +9,68 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_stage_sdc
 
+# SRAM diodes
+# check_antennas does not see the wire inside an SRAM, which takes up to 41%
+# of the ratio at an input, and a gate is protected only by a diode that
+# joins it on the layers already etched. Every SRAM input therefore gets a
+# diode at the halo edge in line with its pin, and every gate that an SRAM
+# output drives gets one beside it, before the router fixes any topology.
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set diode_count 0
+
+proc add_diode {net x y} {
+    global block diode_master diode_count
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$diode_count]
+    incr diode_count
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {round($x)}] [expr {round($y)}]
+    $diode setPlacementStatus PLACED
+}
+
+set input_diodes 0
+set output_diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2.0}]
+    lassign [macro_halo_box $inst] halo_low_x halo_low_y halo_high_x halo_high_y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm getIoType] eq "INPUT"} {
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax] - $diode_width) / 2.0}]
+            if {([$pin_box yMin] + [$pin_box yMax]) / 2.0 > $macro_middle} {
+                set y $halo_high_y
+            } else {
+                set y [expr {$halo_low_y - $diode_height}]
+            }
+            add_diode $net $x $y
+            incr input_diodes
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+            foreach sink [$net getITerms] {
+                if {[$sink getInst] eq $inst || [$sink getIoType] ne "INPUT"} {
+                    continue
+                }
+                set sink_box [[$sink getInst] getBBox]
+                add_diode $net [$sink_box xMin] [$sink_box yMin]
+                incr output_diodes
+            }
+        }
+    }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "SRAM diodes: $input_diodes at SRAM inputs, $output_diodes at gates that SRAM outputs drive"
+
 # Global route
 # The repaired database of every mode is routed again for the guides that
 # antenna repair and the detailed router follow.
