@@ -831,6 +831,16 @@ an SRAM output drives gets one beside it. That makes 1,496 and 304 diodes.
 antenna deck in which a diode, or a driver's drain, counts only on the layers
 whose wiring already reaches it, with the metal and gates inside the SRAMs.
 
+The router can still join a diode on a higher layer than the pin. So the final
+stage reads every SRAM input with ``check_antennas``, which leaves out the
+SRAM's own wire, and an input at 110 or more (55% of the limit) on a layer
+that joins no diode gets another diode at the halo edge. Its net is then routed
+again, for up to three rounds. The antenna rounds after it lengthen some nets,
+and a weak driver of a long net can pass its loads' transition limit, so the
+layout is extracted as sign-off does it and each such driver gets a
+``sg13g2_buf_8`` beside it, with its nets routed and their antennas repaired
+again.
+
 The GDS gets the kit's seal ring with its outer edge on the die edge, and
 tiled fill on Activ, GatPoly and Metal1 to TopMetal2 from our own script. Fill
 stays 5 um inside the seal ring and 1 um outside the keep-out, and keeps off

@@ -49,7 +49,7 @@ def read_markers(report):
         root = ElementTree.parse(report).getroot()
     except (OSError, ElementTree.ParseError) as error:
         fail(f"cannot read {report}: {error}")
-    categories = sorted({node.findtext("name") for node in root.iter("category")})
+    categories = [node.findtext("name") for node in root.findall("./categories/category")]
     markers = []
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--gds", type=Path, help="another layout, read without the database")
     parser.add_argument("--topcell", default="comal_odc")
+    parser.add_argument("--read", action="store_true", help="read the report that an earlier run left in --work")
     args = parser.parse_args()
 
     gds = args.gds or args.build / "6_final.gds"
@@ -137,15 +138,9 @@ def main():
     deck = work / "antenna_strict.drc"
     report = work / "antenna_strict.lyrdb"
     log = work / "klayout.log"
-    report.unlink(missing_ok=True)
-    write_deck(kit_deck, deck)
-
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds.resolve()}", "-rd", f"topcell={args.topcell}",
-               "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", f"log={work / 'deck.log'}"]
-    with open(log, "w") as output:
-        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
-    if status != 0:
-        fail(f"klayout exited with {status}, see {log}")
+    if not args.read:
+        report.unlink(missing_ok=True)
+        run_deck(kit_deck, deck, gds, report, log, work, args)
     if not report.is_file():
         fail(f"klayout wrote no {report}")
 
@@ -153,7 +148,20 @@ def main():
     missing = [f"Ant.b_{metal}" for metal in METALS if f"Ant.b_{metal}" not in categories]
     if missing:
         fail(f"{report} lacks the categories {', '.join(missing)}")
+    judge(categories, markers, report, gds, odb, work)
 
+
+def run_deck(kit_deck, deck, gds, report, log, work, args):
+    write_deck(kit_deck, deck)
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds.resolve()}", "-rd", f"topcell={args.topcell}",
+               "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", f"log={work / 'deck.log'}"]
+    with open(log, "w") as output:
+        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        fail(f"klayout exited with {status}, see {log}")
+
+
+def judge(categories, markers, report, gds, odb, work):
     # One line per gate: the first layer over the limit and the worst ratio
     gates = {}
     for category, box, ratios in markers:

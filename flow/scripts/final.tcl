@@ -8,6 +8,112 @@ set_routing
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_stage_sdc
+# Reports of an earlier run of this stage would be taken for this run's.
+file delete {*}[glob -nocomplain $reports/6_3_*]
+
+# SRAM inputs
+# check_antennas leaves out the wire inside an SRAM, up to about 41% of the
+# ratio at an input. An input whose ratio, on a layer that joins no diode yet,
+# reaches 110 (55% of the limit) gets another diode at the halo edge in line
+# with its pin, and its net is routed again, for up to three rounds.
+set sram_ratio_limit 110.0
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set sram_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend sram_inputs $iterm
+        }
+    }
+}
+
+proc sram_ratio {iterm} {
+    global reports
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set report_file $reports/6_3_sram_antenna.rpt
+    check_antennas -net [[$iterm getNet] getName] -verbose -report_file $report_file
+    set worst 0.0
+    set current ""
+    set cumulative ""
+    set channel [open $report_file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set current [string map {\\ {}} $name]
+        } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+            set cumulative $value
+        } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+            if {$current eq $pin_name && $required == 200.0 && $cumulative > $worst} {
+                set worst $cumulative
+            }
+            set cumulative ""
+        }
+    }
+    close $channel
+    return $worst
+}
+
+set sram_diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+    set over {}
+    foreach iterm $sram_inputs {
+        set ratio [sram_ratio $iterm]
+        if {$ratio >= $sram_ratio_limit} {
+            lappend over $iterm
+            puts [format "SRAM antenna round %d: %s/%s at %.1f" $round [[$iterm getInst] getName] \
+                [[$iterm getMTerm] getName] $ratio]
+        }
+    }
+    if {[llength $over] == 0} {
+        break
+    }
+    set_route_adjustments
+    global_route
+    global_route -start_incremental
+    set touched {}
+    foreach iterm $over {
+        set inst [$iterm getInst]
+        lassign [macro_halo_box $inst] halo_low_x halo_low_y halo_high_x halo_high_y
+        set macro_box [$inst getBBox]
+        set pin_box [$iterm getBBox]
+        set x [expr {round(([$pin_box xMin] + [$pin_box xMax] - [$diode_master getWidth]) / 2.0)}]
+        if {[$pin_box yMin] + [$pin_box yMax] > [$macro_box yMin] + [$macro_box yMax]} {
+            set y $halo_high_y
+        } else {
+            set y [expr {$halo_low_y - [$diode_master getHeight]}]
+        }
+        set diode [odb::dbInst_create $block $diode_master sram_antenna_diode_$sram_diodes]
+        incr sram_diodes
+        [$diode findITerm A] connect [$iterm getNet]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        lappend touched [$iterm getNet]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match sram_antenna_diode_* [$inst getName]]
+            && ![string match DECAP_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_connect
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/6_3_sram_route_drc.rpt -verbose 1
+}
+puts "SRAM antenna: $sram_diodes diodes added"
 
 # Antennas
 # Long routed nets break the ratio again, so diodes go in and the router
@@ -26,6 +132,95 @@ if {![info exists ::env(SKIP_ANTENNA_REPAIR)]} {
         }
     }
 }
+
+# Slew after the antenna repair
+# A diode, and the route around it, lengthen a net, and a weak driver of a
+# long net can then pass its loads' transition limit. The layout is extracted
+# as sign-off does it, and each driver of a pin over its limit, pads left out,
+# gets a buffer beside it for its loads. The touched nets are routed again and
+# their antennas repaired, for up to two rounds.
+proc slew_drivers {} {
+    global build
+    write_corner_spefs $build/6_3_slew
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit value slack]} {
+            if {[string match u_pad_* $name] || [string match IO_BOND_* $name]} {
+                continue
+            }
+            set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "no driver for the pin over its transition limit: $name"
+            }
+            puts [format "slew %s %.4f ns against %.4f ns, driven by %s" $name $value $limit [$driver getName]]
+            lappend drivers [$driver getName]
+        } elseif {$line ne "" && $line ne "max slew"
+                  && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] && ![regexp {^-+$} $line]} {
+            error "unparsed line in the max_slew report: $line"
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+set slew_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+    set drivers [slew_drivers]
+    if {[llength $drivers] == 0} {
+        break
+    }
+    set_route_adjustments
+    global_route
+    global_route -start_incremental
+    set new_cells {}
+    foreach name $drivers {
+        incr slew_buffers
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name slew_buffer_$slew_buffers -net_name slew_buffer_net_$slew_buffers
+        lappend new_cells [$block findInst slew_buffer_$slew_buffers]
+        puts "slew round $round: $name buffered"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED" && ![string match DECAP_* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $reports/6_3_slew_route_drc.rpt -verbose 1
+    if {[check_antennas] > 0 && ![info exists ::env(SKIP_ANTENNA_REPAIR)]} {
+        if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+            detailed_route -output_drc $reports/6_3_slew_route_drc.rpt -verbose 1
+        }
+    }
+}
+puts "slew: $slew_buffers buffers added"
 check_antennas -report_file $reports/6_3_antennas.rpt
 
 # Fill
@@ -105,7 +300,8 @@ report_corners 6_final
 # A missing router report counts as a failure, not as a clean route.
 set drc_count "no router report"
 set drc_report $reports/6_2_route_drc.rpt
-foreach report {6_2_eco_1_route_drc.rpt 6_2_eco_2_route_drc.rpt 6_3_route_drc.rpt} {
+foreach report {6_2_eco_1_route_drc.rpt 6_2_eco_2_route_drc.rpt 6_3_sram_route_drc.rpt 6_3_route_drc.rpt
+                6_3_slew_route_drc.rpt} {
     if {[file exists $reports/$report]} {
         set drc_report $reports/$report
     }
