@@ -175,7 +175,12 @@ for {set round 1} {$round <= 2} {incr round} {
     set_route_adjustments
     global_route
     global_route -start_incremental
-    set new_cells {}
+    set earlier {}
+    foreach inst [$block getInsts] {
+        if {[string match slew_buffer_* [$inst getName]]} {
+            lappend earlier [$inst getName]
+        }
+    }
     foreach name $drivers {
         incr slew_buffers
         set pin [get_pins $name]
@@ -183,8 +188,14 @@ for {set round 1} {$round <= 2} {incr round} {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name slew_buffer_$slew_buffers -net_name slew_buffer_net_$slew_buffers
-        lappend new_cells [$block findInst slew_buffer_$slew_buffers]
         puts "slew round $round: $name buffered"
+    }
+    # insert_buffer adds a number to each name.
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match slew_buffer_* [$inst getName]] && [$inst getName] ni $earlier} {
+            lappend new_cells $inst
+        }
     }
     set locked {}
     foreach inst [$block getInsts] {
