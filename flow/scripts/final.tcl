@@ -142,6 +142,9 @@ if {![info exists ::env(SKIP_ANTENNA_REPAIR)]} {
 proc slew_drivers {} {
     global build
     write_corner_spefs $build/6_3_slew
+    # adjust_rc scales from its last factor, and a new extraction keeps that
+    # factor, so the final views would be scaled twice without this.
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
     sta::redirect_string_begin
     report_check_types -max_slew -violators -digits 4
     set text [sta::redirect_string_end]
