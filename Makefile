@@ -86,7 +86,7 @@ $(STAMPS)/eco: FORCE
 	@tools/stamp.sh $@ flow/scripts/extract.tcl flow/scripts/eco_find.tcl flow/scripts/eco.tcl $(STAGE_COMMON)
 
 $(STAMPS)/final: FORCE
-	@tools/stamp.sh $@ flow/scripts/final.tcl flow/scripts/sram_loads.tcl $(STAGE_COMMON)
+	@tools/stamp.sh $@ flow/scripts/final.tcl flow/scripts/final_slew.tcl flow/scripts/sram_loads.tcl $(STAGE_COMMON)
 
 # The out_clk_fwd leaf delay and its bist tap are measured at each corner in
 # a session of their own, because with several corners loaded the forwarded

@@ -135,36 +135,27 @@ if {![info exists ::env(SKIP_ANTENNA_REPAIR)]} {
 
 # Slew after the antenna repair
 # A diode, and the route around it, lengthen a net, and a weak driver of a
-# long net can then pass its loads' transition limit. The layout is extracted
-# as sign-off does it, and each driver of a pin over its limit, pads left out,
-# gets a buffer beside it for its loads. The touched nets are routed again and
-# their antennas repaired, for up to two rounds.
+# long net can then pass its loads' transition limit. final_slew.tcl extracts
+# the layout as sign-off does and lists each driver of a pin over its limit,
+# and each gets a buffer beside it for its loads. The touched nets are routed
+# again and their antennas repaired, for up to two rounds.
 proc slew_drivers {} {
-    global build
-    write_corner_spefs $build/6_3_slew
-    # adjust_rc scales from its last factor, and a new extraction keeps that
-    # factor, so the final views would be scaled twice without this.
-    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 4
-    set text [sta::redirect_string_end]
+    global build reports
+    set list_file $reports/6_3_slew_drivers.txt
+    file delete $list_file
+    write_db $build/6_3_slew.odb
+    exec openroad -exit -no_init -threads [ord::thread_count] flow/scripts/final_slew.tcl >& $build/6_3_slew.log
+    set channel [open $list_file]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    if {[lindex $lines end] ne "end of list"} {
+        error "the slew list $list_file is incomplete"
+    }
     set drivers {}
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit value slack]} {
-            if {[string match u_pad_* $name] || [string match IO_BOND_* $name]} {
-                continue
-            }
-            set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-                error "no driver for the pin over its transition limit: $name"
-            }
-            puts [format "slew %s %.4f ns against %.4f ns, driven by %s" $name $value $limit [$driver getName]]
-            lappend drivers [$driver getName]
-        } elseif {$line ne "" && $line ne "max slew"
-                  && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] && ![regexp {^-+$} $line]} {
-            error "unparsed line in the max_slew report: $line"
-        }
+    foreach line [lrange $lines 0 end-1] {
+        lassign [split $line " "] driver name value limit
+        puts "slew $name $value ns against $limit ns, driven by $driver"
+        lappend drivers $driver
     }
     return [lsort -unique $drivers]
 }
