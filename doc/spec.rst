@@ -830,6 +830,8 @@ an SRAM output drives gets one beside it. That makes 1,496 and 304 diodes.
 ``tools/antenna_strict.py`` then reads the final GDS with a copy of the kit's
 antenna deck in which a diode, or a driver's drain, counts only on the layers
 whose wiring already reaches it, with the metal and gates inside the SRAMs.
+The copy marks every gate from half the limit, so that its log gives the worst
+ratio of a clean layout as well.
 
 The router can still join a diode on a higher layer than the pin. So the final
 stage reads every SRAM input with ``check_antennas``, which leaves out the

@@ -10,13 +10,18 @@ import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 # The kit's deck takes any diffusion on a net as its protection, even one
-# that only the top metal joins. Each edit below counts a diode, a driver's
-# drain among them, only in the layers whose connectivity already reaches it,
-# and each must match the deck exactly once.
+# that only the top metal joins. The first three edits count a diode, a
+# driver's drain among them, only in the layers whose connectivity already
+# reaches it. The last two mark gates from half the limit, so that a clean
+# layout still shows its worst ratio; the judge below holds each marker to the
+# limit that its rule's description gives. Each edit must match exactly once.
+REPORT_FRACTION = 0.5
 EDITS = [
     ("area(d) > 0.16 ? 1 : 0", "0"),
     ("{ var =>", '{ "d" => diode, var =>'),
     ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
+    (">= #{ant_b_ratio})", f">= #{{ant_b_ratio * {REPORT_FRACTION}}})"),
+    (">= #{ant_d_ratio})", f">= #{{ant_d_ratio * {REPORT_FRACTION}}})"),
 ]
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -49,7 +54,11 @@ def read_markers(report):
         root = ElementTree.parse(report).getroot()
     except (OSError, ElementTree.ParseError) as error:
         fail(f"cannot read {report}: {error}")
-    categories = [node.findtext("name") for node in root.findall("./categories/category")]
+    categories = {}
+    for node in root.findall("./categories/category"):
+        name = (node.findtext("name") or "").strip("'")
+        limit = re.search(r"= (\d+(?:\.\d+)?)\.?$", (node.findtext("description") or "").strip())
+        categories[name] = float(limit.group(1)) if limit else None
     markers = []
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
@@ -145,9 +154,14 @@ def main():
         fail(f"klayout wrote no {report}")
 
     categories, markers = read_markers(report)
-    missing = [f"Ant.b_{metal}" for metal in METALS if f"Ant.b_{metal}" not in categories]
+    required = [f"Ant.{rule}_{metal}" for rule in "be" for metal in METALS]
+    required += [f"Ant.{rule}_{via}" for rule in "df" for via in VIAS]
+    missing = [name for name in required if name not in categories]
     if missing:
         fail(f"{report} lacks the categories {', '.join(missing)}")
+    unlimited = [name for name in required if categories[name] is None]
+    if unlimited:
+        fail(f"no limit in the descriptions of {', '.join(unlimited)} in {report}")
     judge(categories, markers, report, gds, odb, work)
 
 
@@ -162,31 +176,50 @@ def run_deck(kit_deck, deck, gds, report, log, work, args):
 
 
 def judge(categories, markers, report, gds, odb, work):
-    # One line per gate: the first layer over the limit and the worst ratio
+    # One entry per gate: its worst metal and via ratios and whether any marker reaches its limit
     gates = {}
     for category, box, ratios in markers:
+        rule = category.partition("_")[0]
+        if category not in categories:
+            fail(f"marker of {category}, a rule that {report} does not list")
+        limit = categories[category]
         ratio = cumulative(category, ratios)
-        gate = gates.setdefault(box, {"first": category, "worst": ratio, "rules": set()})
-        gate["rules"].add(category.partition("_")[0])
-        if ratio is not None and (gate["worst"] is None or ratio > gate["worst"]):
-            gate["worst"] = ratio
-    boxes = sorted(gates)
-    names = ["its layout"] * len(boxes)
-    if odb and boxes:
-        names = name_gates(odb.resolve(), [(None, box, None) for box in boxes], work)
+        gate = gates.setdefault(box, {"metal": 0.0, "via": 0.0, "over": []})
+        if ratio is None or limit is None:
+            gate["over"].append(category)
+            continue
+        kind = "metal" if rule in ("Ant.b", "Ant.e") else "via"
+        gate[kind] = max(gate[kind], ratio)
+        if ratio >= limit:
+            gate["over"].append(f"{category} (limit {limit:g})")
+    over = [box for box in gates if gates[box]["over"]]
+    worst_metal = max(gates, key=lambda box: gates[box]["metal"], default=None)
+    worst_via = max(gates, key=lambda box: gates[box]["via"], default=None)
+    listed = sorted(set(over) | {box for box in (worst_metal, worst_via) if box})
+    names = dict.fromkeys(listed, "its layout")
+    if odb and listed:
+        names = dict(zip(listed, name_gates(odb.resolve(), [(None, box, None) for box in listed], work)))
+
     counts = {}
     for category, _, _ in markers:
         counts[category] = counts.get(category, 0) + 1
-    print(f"antenna strict: {len(categories)} rules read from {report}")
+    print(f"antenna strict: {len(categories)} rules read from {report}, gates marked from "
+          f"{REPORT_FRACTION:.0%} of each limit")
     for category in sorted(counts):
         print(f"  {category}: {counts[category]} markers")
-    for box, name in zip(boxes, names):
+    for kind, box in (("metal", worst_metal), ("via", worst_via)):
+        if box is None or gates[box][kind] == 0.0:
+            print(f"  worst {kind} ratio: no gate marked")
+        else:
+            print(f"  worst {kind} ratio: {gates[box][kind]:.1f} at ({box[0]:.2f}, {box[1]:.2f}) in {names[box]}")
+    for box in sorted(over):
         gate = gates[box]
-        worst = "" if gate["worst"] is None else f", worst ratio {gate['worst']:.1f}"
-        print(f"  gate at ({box[0]:.2f}, {box[1]:.2f}) in {name}: over from {gate['first']}{worst}")
-    if markers:
-        fail(f"{len(markers)} markers on {len(boxes)} gates of {gds}")
-    print(f"antenna strict: PASS, no marker on {gds}")
+        worst = f", metal ratio {gate['metal']:.1f}, via ratio {gate['via']:.1f}"
+        print(f"  gate at ({box[0]:.2f}, {box[1]:.2f}) in {names[box]}: over from {gate['over'][0]}{worst}")
+    print(f"  {len(gates)} gates marked, {len(over)} at or over the limit")
+    if over:
+        fail(f"{len(over)} gates at or over the limit in {gds}")
+    print(f"antenna strict: PASS, no gate at or over the limit in {gds}")
 
 
 if __name__ == "__main__":
