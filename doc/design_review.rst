@@ -301,7 +301,7 @@ Changes after release 1.1
 -------------------------
 
 These changes have not had a review of their own. The second is a layout
-change in release 1.3.
+change in release 1.3, the third one in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +325,14 @@ change in release 1.3.
        (half a cycle) came to +0.313 ns, under the +0.40 ns target.
      - ``make setup-margin`` in ``make signoff``, which fails on release 1.2's
        layout
+   * - Every SRAM input gets a diode at the halo edge and every gate that an
+       SRAM output drives gets one beside it, before global routing. The final
+       stage adds another at an SRAM input still at 110 or more in
+       ``check_antennas``, and buffers a driver that the antenna rounds push
+       over its slew limit.
+     - The sign-off command's antenna check reads each SRAM with no wire
+       inside and counts any driver as protection. Read with the SRAMs' wire
+       and with a diode counted only from the layers that join it, release
+       1.3's GDS had three SRAM inputs over the limit of 200.
+     - ``make antenna-strict`` in ``make signoff``, which fails on release
+       1.3's GDS

@@ -108,15 +108,15 @@ cross each SRAM onto its Metal4 supply pins, and Metal1 follow-pins run along
 the rows. The straps stay below 5 um wide, so TopMetal2 signal wires beside them
 need no wide-metal spacing. The drop below assumes each core rail fed at all
 four of its pads, so every ``VDD`` and ``VSS`` pad must be bonded. It was
-found with ideal supplies at the pads and the workload's current (168.3 mW in
-run 22), leaving out the pads' own current, and scaled linearly to 1.25 times
+found with ideal supplies at the pads and the workload's current (168.4 mW in
+run 26), leaving out the pads' own current, and scaled linearly to 1.25 times
 that power. ``IOVDD`` and ``IOVSS`` were not analysed.
 
 =======  =====================  ==============  ======================  ===
 Rail     Static drop, workload  At 1.25 times   Limit                   Run
 =======  =====================  ==============  ======================  ===
-``VDD``  1.10% (13.3 mV)        1.38%           1.6%, 2% at 1.25 times  22
-``VSS``  0.74% (8.9 mV)         0.93%           1.6%, 2% at 1.25 times  22
+``VDD``  1.11% (13.3 mV)        1.39%           1.6%, 2% at 1.25 times  26
+``VSS``  0.74% (8.9 mV)         0.93%           1.6%, 2% at 1.25 times  26
 =======  =====================  ==============  ======================  ===
 
 Clocks
@@ -162,16 +162,16 @@ output bus             ``out_clk_fwd`` rising  4.5 ns setup before the sampling 
 The bus is launched on the falling edge of ``out_clk``, and the receiver takes
 it on the next rising edge of ``out_clk_fwd``. The forwarded clock leaves
 through a chain of delay cells on its own leaf, which centres the bus in the
-receiver's window, and no delay cell sits on the bus itself. In run 22 (release
-1.3, final layout) the leaf delay was 4.388 ns at the slow corner, 2.752 ns at
+receiver's window, and no delay cell sits on the bus itself. In run 26 (release
+1.4, final layout) the leaf delay was 4.388 ns at the slow corner, 2.752 ns at
 the typical one and 1.865 ns at the fast one, and the worst bit had a setup
-slack of +1.735, +0.874 and +0.472 ns and a hold slack of +0.352, +1.796 and
-+2.559 ns at the slow, typical and fast corners, with 10 pF on every pin. The
+slack of +1.712, +0.859 and +0.462 ns and a hold slack of +0.375, +1.812 and
++2.569 ns at the slow, typical and fast corners, with 10 pF on every pin. The
 receiver sees ``out_clk_fwd`` that much later than ``out_clk``. In ``bist``
 mode a clock multiplexer ahead of the pad's driver takes a tap after the sixth
 delay cell (3.564, 2.233 and 1.522 ns), and the tester reads the status with a
-receive setup of 3.3 ns and a hold of 1.0 ns: in run 22 the worst bit had
-+1.332, +0.741 and +0.513 ns of setup and +0.364, +1.508 and +2.081 ns of hold
+receive setup of 3.3 ns and a hold of 1.0 ns: in run 26 the worst bit had
++1.311, +0.727 and +0.503 ns of setup and +0.386, +1.523 and +2.092 ns of hold
 at the slow, typical and fast corners.
 
 In ``scan`` and ``bist`` mode, clock multiplexers at the roots of the pixel and
@@ -338,8 +338,13 @@ mask registers out of the reset, so that a reset during a table write cannot
 write another entry, and is signed off the same way (run 21). Release 1.3
 (commit 0a2a729) places each reset synchronizer by the registers that it
 releases, so that slow-corner setup is at least +0.40 ns in ``func`` and
-``bist``, and is signed off the same way (run 22). What is still weak in
-release 1.3 is listed in the README.
+``bist``, and passed the sign-off command the same way (run 22). Its GDS,
+though, has three SRAM inputs over the kit's antenna limit when the SRAMs' own
+wire is counted and a diode protects a gate only from the layers that join it
+(worst 239.4 against 200). Release 1.4 (commit 13547a0) puts a diode at every
+SRAM input and at every gate that an SRAM output drives, and is signed off the
+same way with that antenna reading added (run 26, worst 199.1). What is still
+weak in release 1.4 is listed in the README.
 
 =======================  =========================  ========================================  ===
 Item                     Figure                     Cause                                     Run

@@ -239,17 +239,65 @@ slow corner (1.08 V, 125 C) with 5% derate and 250 ps of setup uncertainty.
      - none
      - clean (``drc`` 3 of 3)
      - 1.017, 51.5% utilization
+   * - 23, make signoff from a clean checkout with the SRAM diodes
+     - 4dfd10e
+     - GDS and sign-off: SIGNOFF FAIL (``electrical``, slew 2.718 ns against 2.507 at the slow corner); strict antenna reading 228.3 at ``u_state_0`` ``A_ADDR[4]``
+     - +0.492 (func and bist, slow corner)
+     - 0
+     - not read
+     - none
+     - not read
+     - not read
+   * - 24, as run 23 with the final stage's SRAM input and slew rounds
+     - 0253939, final stage at 0712029
+     - GDS and sign-off: SIGNOFF FAIL (``routing``: 16,491 Metal2 minimum-area faults after an extraction inside the final stage; ``drc``); strict antenna reading PASS
+     - +0.410 (func and bist, slow corner)
+     - 0
+     - not read
+     - none
+     - M2.d 55,616, M3.d 5,693, M4.d 1,603, M2.b 1
+     - not read
+   * - 25, final stage with the slew extraction in its own session, on run 24's databases
+     - 13547a0
+     - final stage and sign-off up to ``ir``, all PASS; stopped with the session before ``drc``, ``lvs`` and the strict reading ended
+     - +0.410 (func and bist, slow corner)
+     - 0
+     - +0.026 (fast corner)
+     - none
+     - not finished
+     - not read
+   * - 26, make signoff from a clean checkout of release 1.4
+     - 13547a0
+     - GDS, hand-off views, sign-off with the DRC deck (SIGNOFF PASS), every check of our own, strict antenna reading PASS (worst 199.1)
+     - +0.403 (func and bist, sign-off, slow corner); +3.197 scan; +0.259 bist with the fill extracted
+     - 0
+     - +0.029 (every mode, fast corner)
+     - none
+     - clean (``drc`` 3 of 3)
+     - 1.028, 51.8% utilization
+   * - 27, release 1.3 rebuilt to the GDS for the strict antenna reading
+     - 0a2a729
+     - GDS; strict antenna reading of ea53bd7 FAIL, 8 gates at or over 200, worst 239.4
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - not read
 
 Run 1 and run 2 used the RTL as it stood before the first commit, with every
 multiplication in one stage. The layout picture of run 4 is
 ``layout_place.png``, and the final GDS of run 15 is ``layout_final.png``
 (``flow/scripts/layout_png.py`` at 640 pixels).
 
-``signoff.csv`` holds the main figures of run 22 (release 1.3), written by
-the ``--record`` option of the sign-off run inside run 22's ``make signoff``;
-a later run's ``record`` check compares against it. Release 1.0's figures (run
+``signoff.csv`` holds the main figures of run 26 (release 1.4), written by
+the ``--record`` option of the sign-off run inside run 26's ``make signoff``;
+a later run's ``record`` check compares against it. Runs 23 to 27 share the
+record ``r26_release_1_4.rst``. Release 1.0's figures (run
 16) are in ``r16_clean_signoff.rst``, release 1.1's (run 19) in
-``r19_release_1_1.rst`` and release 1.2's (run 21) in
-``r21_release_1_2.rst``. The final GDS of run 17 is ``layout_r17.png``, that
+``r19_release_1_1.rst``, release 1.2's (run 21) in
+``r21_release_1_2.rst`` and release 1.3's (run 22) in
+``r22_release_1_3.rst``. The final GDS of run 17 is ``layout_r17.png``, that
 of run 18 ``layout_r18.png``, that of run 19 ``layout_r19.png``, that of
-run 21 ``layout_r21.png`` and that of run 22 ``layout_r22.png``.
+run 21 ``layout_r21.png``, that of run 22 ``layout_r22.png`` and that of
+run 26 ``layout_r26.png``.

@@ -6,55 +6,140 @@ level and drive width that bring the column to its gamma target within the
 charge time left after gate-line delay, starting from the voltage that the
 previous line left on it, and it stores the voltage that the column really
 reached. It is one flat chip, `comal_odc`, in IHP SG13G2 with a 96-pad ring and
-seven SRAMs, clocked at 120 MHz. Release 1.3 (commit 0a2a729) is signed off:
+seven SRAMs, clocked at 120 MHz. Release 1.4 (commit 13547a0) is signed off:
 one `make signoff` from a clean checkout of that commit in a sibling clone
-(run 22) rebuilt every stage from the RTL to the GDS and the hand-off views,
+(run 26) rebuilt every stage from the RTL to the GDS and the hand-off views,
 the sign-off command gave SIGNOFF PASS there with `lock` judged, and every
-check of our own passed (section "Release 1.3"). Releases 1.2 (379853d, run
-21), 1.1 (b4446fa, run 19) and 1.0 (0873a37, run 16) are signed off too and
-stay buildable from their commits (section "Releases").
+check of our own passed, the strict antenna reading of the final GDS among
+them (section "Release 1.4"). Release 1.3 (0a2a729, run 22) passed the
+sign-off command, but its GDS has SRAM address inputs over the kit's antenna
+limit, which that command does not see, so its antenna result is a miss.
+Releases 1.2 (379853d, run 21), 1.1 (b4446fa, run 19) and 1.0 (0873a37, run
+16) passed the sign-off command, were built without the SRAM diodes, and were
+not read with the strict antenna reading. Each stays buildable from its commit
+(section "Releases").
 
-![Final layout of release 1.3](runs/layout_r22.png)
+![Final layout of release 1.4](runs/layout_r26.png)
 
-The picture is the final GDS of run 22 (`flow/scripts/layout_png.py`): seal
+The picture is the final GDS of run 26 (`flow/scripts/layout_png.py`): seal
 ring, pad ring, the three SRAM strips, the core with metal fill, and the
 monitor keep-out as the empty square at the north-east.
 
 ## Targets
 
-Release 1.3 figures come from run 22, `make signoff` from a clean checkout of
-0a2a729 in a sibling clone (its sign-off run with `--record`, and our own
-checks that `make signoff` runs; `runs/r22_release_1_3.rst`). Release 1.2
-figures come from run 21 in the same way (`runs/r21_release_1_2.rst`),
-release 1.1's from run 19 (`runs/r19_release_1_1.rst`) and release 1.0's from
-run 16 (`runs/r16_clean_signoff.rst` and section "Release 1.0"). Records are
-in `runs/`.
+Release 1.4 figures come from run 26, `make signoff` from a clean checkout of
+13547a0 in a sibling clone (its sign-off run with `--record`, our own checks
+that `make signoff` runs, and the strict antenna reading of ea53bd7 on the same
+GDS; `runs/r26_release_1_4.rst`). Release 1.3 figures come from run 22 in the
+same way (`runs/r22_release_1_3.rst`), except its strict antenna reading,
+which comes from run 27, a rebuild of 0a2a729 to the GDS. Earlier releases'
+figures are in their records in `runs/`.
 
-| Target | Specification | Release 1.3: run 22 (0a2a729) | Release 1.2: run 21 (379853d) |
+| Target | Specification | Release 1.4: run 26 (13547a0) | Release 1.3: run 22 (0a2a729) |
 | --- | --- | --- | --- |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | core: func +0.528 ns, scan +2.732 ns, bist +0.468 ns (typical and fast corners: func +2.921 and +3.823); at least +0.40 ns in func and bist (`make setup-margin`); output ports in section "Release 1.3" | core: func +0.591 ns, scan +1.658 ns, bist +0.313 ns (typical and fast corners: func +2.914 and +3.829); output ports in section "Release 1.2" |
-| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: +0.022 ns in every mode; typical +0.075; slow corner: func +0.109, scan +0.115, bist +0.145 | fast corner: +0.021 ns in every mode; typical +0.085; slow corner: func +0.144, scan +0.059, bist +0.163 |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | slack >= 0 at 8.333 ns | core: func +0.403 ns, scan +3.197 ns, bist +0.403 ns (typical and fast corners: func +2.934 and +3.833); at least +0.40 ns in func and bist (`make setup-margin`); output ports in section "Release 1.4" | core: func +0.528 ns, scan +2.732 ns, bist +0.468 ns (typical and fast corners: func +2.921 and +3.823); at least +0.40 ns in func and bist (`make setup-margin`); output ports in section "Release 1.3" |
+| Hold, fast corner (and slow, typical), 50 ps | slack >= 0 | fast corner: +0.029 ns in every mode; typical +0.099; slow corner: func +0.182, scan +0.059, bist +0.182 | fast corner: +0.022 ns in every mode; typical +0.075; slow corner: func +0.109, scan +0.115, bist +0.145 |
 | Pixel input delay | 1.0 to 6.0 ns | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss | budgets from the `pix_clk` pin edge, `sdc` PASS, no miss |
-| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | PASS at every corner, func at least +0.352 ns (section "Release 1.3") | PASS at every corner, func at least +0.364 ns (section "Release 1.2") |
+| Output delay to `out_clk_fwd`, 10 pF | 4.5 ns setup, 1.0 ns hold | PASS at every corner, func at least +0.375 ns (section "Release 1.4") | PASS at every corner, func at least +0.352 ns (section "Release 1.3") |
 | Throughput | at least 1 pixel per core cycle | 1.0 (`full_rate`, bench) | 1.0 (`full_rate`, bench) |
 | Latency, pixel in to beat out | at most 24 core cycles | 22.2 worst over all runs (bench) | 22.2 worst over all runs (bench) |
-| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells), cell area 1.017 mm2 | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells, 5,943 registers), cell area 1.015 mm2 |
-| Starting core utilization | die set by the ring or by 53% | ring sets the die; 51.5% of the core on the final layout | ring sets the die; 51.4% of the core on the final layout |
+| Size | about 31,000 cells planned, corrected to about 51,500 logic cells at `NUM_WIDTHS = 3` (22 multipliers of about 1,000 cells) | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells), cell area 1.028 mm2 with the SRAM diodes | 109,459 synthesised cells with buffers and ties at `NUM_WIDTHS = 3` (53,633 logic cells), cell area 1.017 mm2 |
+| Starting core utilization | die set by the ring or by 53% | ring sets the die; 51.8% of the core on the final layout | ring sets the die; 51.5% of the core on the final layout |
 | Die outline (goal at freeze) | at most 6,656,400 um2 | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) | 6,656,400 um2, 2580 x 2580 um; core 3.412 mm2 (`goals` 3 of 3) |
 | Scan | eight chains, balanced, lockup latches | 8 chains of 739 or 740 flops, 44 of them on the falling edge, 3 lockup latches each; shift through the final netlist passes | 8 chains of 739 or 740 flops, 44 of them on the falling edge, 3 lockup latches each; shift through the final netlist passes |
-| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.10% (13.3 mV), VSS 0.74% (8.89 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.38% and 0.93%); fed from the four pads of each rail | VDD 1.11% (13.3 mV), VSS 0.75% (8.94 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.94%); fed from the four pads of each rail |
-| Power on the workload | reported | 168.3 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs, 28.7 mW in the clock trees | 168.4 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs, 28.8 mW in the clock trees |
-| Antenna | clean | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked) |
+| Static IR drop per core rail | under 2% at 1.25 times the workload's power (1.6% at it) | VDD 1.11% (13.3 mV), VSS 0.74% (8.90 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.39% and 0.93%); fed from the four pads of each rail | VDD 1.10% (13.3 mV), VSS 0.74% (8.89 mV) at the workload's power; 1.25 times it not run (linear in current it would read 1.38% and 0.93%); fed from the four pads of each rail |
+| Power on the workload | reported | 168.4 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs; the clock trees' share was not read for this run | 168.3 mW: 89.5 mW in the output pads, 16.7 mW in the SRAMs, 28.7 mW in the clock trees |
+| Antenna | clean | `antenna` PASS (the output pads' and bond pads' inputs have no gate area in the LEF and are not checked); strict reading of the final GDS with the SRAMs' own wire and gates (`make antenna-strict`): PASS, no gate at or over the limit of 200, worst 199.1 at a flop that an SRAM output drives | missed: `antenna` PASS, but the strict reading of its GDS, rebuilt by run 27, has 8 gates at or over the limit of 200 at three SRAM inputs, worst 239.4 (`u_state_2`, from Metal3) and 217.6 (`u_state_0`, from TopMetal1); a first reading of the release gave 278 at `u_state_0` `A_ADDR[1]` and 246 at `u_state_2` `B_ADDR[4]` |
 | Density after fill | within the rules | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run | DRC clean with the fill (`drc` 3 of 3); per-layer figures not read for this run |
-| Decap | at least 5% of free row area | 10.34% (`tools/check_decap.py`) | 10.32% (`tools/check_decap.py`) |
+| Decap | at least 5% of free row area | 10.36% (`tools/check_decap.py`) | 10.34% (`tools/check_decap.py`) |
 | Spare sets within 150 um | every core point outside the keep-out | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) | 218 sets; 145.7 um worst over the macros, 131.0 um off them (`tools/check_spares.py`) |
 | TopMetal2 spacing, lines over 5 um wide | 5 um where they run alongside over 50 um | PASS (`tools/check_tm2_spacing.py`) | PASS (`tools/check_tm2_spacing.py`) |
-| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3, 3811 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items | DRC clean (`drc` 3 of 3, 4084 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items |
-| Clock-pin slew | at most 150 ps at the typical corner | every clock-network pin from the pads' core pins, 9,816 in func: 0.119 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 | every clock-network pin from the pads' core pins, 9,837 in func: 0.116 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 |
-| SRAM output load | within each macro's 64 fF | worst 17.31 fF (`u_state_0` `B_DOUT[9]`), mean 10.44 fF over 304 pins (`flow/scripts/sram_loads.tcl`) | worst 17.28 fF (`u_state_1` `A_DOUT[17]`), mean 10.60 fF over 304 pins (`flow/scripts/sram_loads.tcl`) |
+| DRC and LVS with seal ring and fill | clean, no waiver | DRC clean (`drc` 3 of 3, 3610 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items | DRC clean (`drc` 3 of 3, 3811 s; 1,109 markers where the kit's bond pads meet their I/O cells lie inside black boxes and are not counted); LVS clean, 22 of 22 items |
+| Clock-pin slew | at most 150 ps at the typical corner | every clock-network pin from the pads' core pins, 9,838 in func: 0.126 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 | every clock-network pin from the pads' core pins, 9,816 in func: 0.119 ns worst at the typical corner and 0.183 ns at the slow one (`tools/clock_slew.py`); sign-off's `clocks` 12 of 12 and `electrical` 28 of 28 |
+| SRAM output load | within each macro's 64 fF | worst 22.78 fF (`u_position` `A_DOUT[58]`), mean 15.13 fF over 304 pins, each with a diode at the gate that it drives (`flow/scripts/sram_loads.tcl`) | worst 17.31 fF (`u_state_0` `B_DOUT[9]`), mean 10.44 fF over 304 pins (`flow/scripts/sram_loads.tcl`) |
 | Memory BIST on the final netlist | passes, and a fault in each SRAM sets only its fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit | PASS with flop delays alone and with the slow and fast SDF of the final layout: clean run in 20,486 core cycles, a stuck-at bit in each of the seven SRAMs sets only that SRAM's fail bit |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 28 of 30 and 19 of 20 | pass; 100% and 100%; 28 of 30 and 19 of 20 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% | pass; 100% and 100%; 28 of 30 and 19 of 20; `faults` 2 of 2 | pass; 100% and 100%; 28 of 30 and 19 of 20 |
 | Reset during a gamma or position write | the write completes or is dropped whole, and every other entry keeps its value | `make reset-write` PASS: 40 trials, 12 of them with a table enable high as `rst_n` falls, no SRAM address, data or mask input moved and no other entry changed | `make reset-write` PASS: 40 trials, 12 of them with a table enable high as `rst_n` falls, no SRAM address, data or mask input moved and no other entry changed |
+
+## Release 1.4
+
+Release 1.4 is commit 13547a0. Of the later commits, ea53bd7 changes only the
+report of the strict antenna reading, which now marks gates from half the limit
+and names the worst, and the rest change only documents and run records. The
+RTL, the constraints, the pinout, the placement and `NUM_WIDTHS = 3` are those
+of release 1.3. The release mends SRAM inputs that broke the kit's antenna
+rule in release 1.3's GDS while the sign-off command's `antenna` check passed,
+since that check reads each SRAM as an abstract with no wire inside and takes
+any driver on a net as its protection (specification, "Floorplan").
+
+- Before global routing, every SRAM input gets an `sg13g2_antennanp` at the
+  halo edge in line with its pin (1,496), and every gate that an SRAM output
+  drives gets one beside it (304).
+- The final stage reads every SRAM input with `check_antennas`. An input at
+  110 or more on a layer that joins no diode gets another diode at the halo
+  edge, and its net is routed again, for up to three rounds. In run 26 this
+  added one diode (`u_state_0` `A_ADDR[4]` at 154.1).
+- After the antenna rounds the final stage extracts the layout in a session of
+  its own (`flow/scripts/final_slew.tcl`) and puts an `sg13g2_buf_8` at each
+  driver whose loads are over their transition limit. In run 26 none was.
+- `make antenna-strict` (`tools/antenna_strict.py`, in `make signoff`) reads
+  the final GDS with a copy of the kit's antenna deck in which a diode or a
+  driver's drain counts only on the layers whose wiring already reaches it,
+  with the SRAMs' own wire and gates, and fails on any gate at or over the
+  limit of 200 (20 for vias).
+- Two one-line faults passed every earlier test. `make sparse` replays one-pixel
+  lines and single state fills at the pins and fails on the lane's busy term
+  with `&` for `|` (`BENCH FAIL beat 0 (pixel 0) took 63.98 core cycles`).
+  `make bist-rtl` runs the memory BIST on the RTL, clean and with a stuck-at
+  bit in each SRAM, and fails with the gamma 1 compare removed (its fail bit
+  is unknown). Both are in `make ci`, and the sign-off command's `faults`
+  check plants each fault from `tests/faults/` and requires its test to fail
+  (2 of 2).
+
+Run 26 (`runs/r26_release_1_4.rst`) is `make signoff` in a fresh clone of
+13547a0 with `build/` linked to an empty folder. It rebuilt every stage from
+synthesis to the GDS with seal ring and fill, the ECO stage and the hand-off
+views, ran the sign-off command and our own checks, and took 3 h 11 min (14:44 to 17:55).
+Runs 23 to 25 were the failed and unfinished layouts on the way, and run 27
+rebuilt release 1.3 to read its GDS (same record).
+
+| Target kept in 1.4 | Goal | Release 1.3: run 22 (0a2a729) | Release 1.4: run 26 (13547a0) |
+|---|---|---|---|
+| Strict antenna reading of the final GDS | no gate at or over 200 | 8 gates over, worst 239.4 (run 27, a rebuild of 0a2a729; not met) | no gate over, worst 199.1 at the flop that `u_state_1` `B_DOUT[1]` drives, 673 gates at 100 or more (met) |
+| Slow-corner setup, func and bist | at least +0.40 ns | func +0.528, bist +0.468 ns (scan +2.732) | func +0.403 and bist +0.403 ns on `u_lane_1.reach_low_c14[20]` (met by 3 ps); scan +3.197 |
+| Hold, every corner and mode | at least 0 | +0.022 ns worst | +0.029 ns worst (every mode, fast corner); slow +0.182 / +0.059 / +0.182, typical +0.099 (func / scan / bist) (met) |
+| Slow-corner setup with the fill extracted (grounded) and 1.12 scaling | at least 0 in every mode | func +0.469, scan +2.252, bist +0.345 ns | func +0.313, scan +2.896, bist +0.259 ns (met) |
+| Output window in func, every bit, 10 pF | setup and hold at least +0.3 ns at every corner, no delay cell on the bus | setup +1.735 / +0.874 / +0.472, hold +0.352 / +1.796 / +2.559 ns | setup +1.712 / +0.859 / +0.462, hold +0.375 / +1.812 / +2.569 ns (slow / typ / fast), no delay cell on the bus (met) |
+| Output window in bist | 1.0 ns hold kept, largest receive setup | 3.3 ns receive setup; setup +1.332 / +0.741 / +0.513, hold +0.364 / +1.508 / +2.081 ns | 3.3 ns receive setup; setup +1.311 / +0.727 / +0.503, hold +0.386 / +1.523 / +2.092 ns (met) |
+| Clock-network slew, pad core pins to clock pins | 150 ps typical, 185 ps slow | 0.183 / 0.119 / 0.098 ns | 0.183 / 0.126 / 0.107 ns (slow / typ / fast), 0 pins over in every mode (met) |
+| SRAM output load | within 64 fF | worst 17.31 fF | worst 22.78 fF, mean 15.13 fF (met) |
+| Spare sets, decap | 150 um, 5% | 145.7 um, 10.34% | 145.7 um, 10.36% (met) |
+| Final-netlist BIST with routed delays at 8.333 ns | clean run passes, a fault in each SRAM sets only its bit, slow and fast | met, 20,486 core cycles | slow and fast SDF: the clean run passes in 20,486 core cycles, and a stuck-at bit in each of the seven SRAMs sets only its own fail bit (met) |
+| Latency | at most 24 core cycles | 22.2 (bench) | 22.2 (bench) |
+
+Sign-off of run 26: `SIGNOFF PASS comal_odc: 30 passed; not applicable:
+frozen, rebuilt, levels, record`, with `lock` (2 of 2) judged against the
+locked copy beside the clone, `antenna` 1 of 1, `electrical` 28 of 28,
+`routing` 6 of 6, `drc` 3 of 3 (3610 s), `lvs` 22 of 22, `goals` 3 of 3,
+`slack` 60 of 60 and `faults` 2 of 2. Run afterwards in the clone on the
+same build with `--release` (its own `--out`), it gave `SIGNOFF PASS
+comal_odc: 31 passed; not applicable: frozen, rebuilt, levels`, with `record`
+17 of 17 against the `runs/signoff.csv` that run 26 wrote; in that mode the
+DRC runs without the kit's extra rules, which the plain run had. Our own checks
+in the same `make signoff`: floorplan and keep-out (utilization 51.8%), scan
+shift (8 chains of 739 or 740 flops, 44 on the falling edge), four-state (1997
+samples), reset-write (40 trials, 12 with an enable high), spares (145.7 um),
+decap (10.36%), TopMetal2 spacing, setup margin, fill timing, clock-network
+slew, output window in every mode at every corner, the strict antenna reading,
+and the BIST with flop delays alone and with the slow and fast SDF, all PASS;
+`make signoff: every check passed`.
+
+Other figures of run 26: power 168.4 mW on the workload; IR drop VDD 1.11%
+(13.3 mV), VSS 0.74% (8.90 mV); cell area 1.028 mm2 (about 10,100 um2 more
+than run 22, of which the 1,800 SRAM diodes take 9,790 um2), core 3.412 mm2, die 2580 x 2580 um;
+109,459 synthesised cells. Mutants 28 of 30 and 19 of 20 (survivors as in
+release 1.1), coverage 100% of lines and branches. `runs/signoff.csv` is
+recorded from run 26.
 
 ## Release 1.3
 
@@ -209,12 +294,13 @@ Run 18's layout is `runs/layout_r18.png`, run 19's `runs/layout_r19.png`.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 1.3 (reset synchronizer placement) | 0a2a729 | 22, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, plainly and with `--release`; every check of our own passed |
+| 1.4 (SRAM antenna diodes) | 13547a0 | 26, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, plainly and with `--release`; every check of our own passed, the strict antenna reading among them |
+| 1.3 (reset synchronizer placement) | 0a2a729 | 22, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, plainly and with `--release`, and every check of our own then passed; the strict antenna reading, added after it, fails on a rebuild of its GDS (run 27: 8 gates at or over 200, worst 239.4) |
 | 1.2 (reset during table writes) | 379853d | 21, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.1 (timing robustness) | b4446fa | 19, `make signoff` from a clean checkout in a sibling clone | SIGNOFF PASS, every check of our own passed |
 | 1.0 | 0873a37 | 16, `make signoff` from a clean checkout | SIGNOFF PASS, plainly and with `--release`; every check of our own passed |
 
-Each release builds from its own commit.
+Each release builds from its own commit. Releases 1.0 to 1.3 have no SRAM diodes, and only release 1.3's GDS was read with the strict antenna reading.
 
 ### Release 1.1
 
@@ -282,8 +368,8 @@ memory BIST with a fault in each SRAM and the sparse case on the RTL, the bench
 with coverage, mutants and the planted faults through the sign-off command, the
 cell count, synthesis and the flow through placement, the early sign-off run
 on the placed database, the floorplan check and the scan shift simulation.
-From a clean checkout with an empty home folder it took 15 min 46 s (commit
-1de47f4), beside a running sign-off command.
+From a clean checkout with an empty home folder it took 13 min 14 s (commit
+ea53bd7), beside a running sign-off command.
 
 | Target | What it does |
 |---|---|
@@ -298,14 +384,14 @@ From a clean checkout with an empty home folder it took 15 min 46 s (commit
 | `make check-floorplan` | `flow/scripts/check_floorplan.py`: utilization, keep-out, pins, macros, layers, scan chains |
 | `make scan-check` | shift simulation through all eight chains of the placed netlist |
 | `make cts` | clock pad buffers, clock trees, setup and hold repair, the `out_clk_fwd` leaf delay sized at each corner, hold repair in bist and scan modes, the output window in each mode |
-| `make route` | global route with repair in every mode and clock-pin slew repair, antennas, decap, detailed route |
+| `make route` | a diode at every SRAM input and at every gate that an SRAM output drives, global route with repair in every mode and clock-pin slew repair, antennas, decap, detailed route |
 | `make eco` | extraction of the routed database, the misses of each mode at each corner (`flow/scripts/eco_find.tcl`), and their repair with the touched nets routed again (`flow/scripts/eco.tcl`) |
-| `make final` | antenna rounds, fill cells, the final database and netlist, extraction at each corner |
+| `make final` | antenna rounds, another diode at each SRAM input still at 110 or more, a slew check extracted in a session of its own (`flow/scripts/final_slew.tcl`) with a buffer at each driver over its limit, fill cells, the final database and netlist, extraction at each corner |
 | `make gds` | GDS, seal ring and metal fill |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF at each corner, netlists, SDC per mode, scan chains, pinout and spare map, each read back by the tool that consumes it |
 | `make bist-netlist` | memory BIST on the final netlist in Icarus, clean and with a stuck-at bit in each of the seven SRAMs, with flop delays alone and with the slow and fast SDF |
 | `make clock-slew` | slew at every clock-network pin from the clock pads, each mode and corner |
-| `make antenna-strict` | antenna ratios of the final GDS with the SRAMs' own wire and gates, a diode or drain counted only on the layers that join it (`tools/antenna_strict.py`) |
+| `make antenna-strict` | antenna ratios of the final GDS with the SRAMs' own wire and gates, a diode or drain counted only on the layers that join it, gates listed from half the limit with the worst named (`tools/antenna_strict.py`) |
 | `make setup-margin` | slow-corner setup in func and bist on the final layout with its extraction, at least +0.40 ns |
 | `make fill-timing` | slow-corner setup in every mode with the GDS fill extracted as grounded wires |
 | `make output-window` | output setup and hold of every bit to `out_clk_fwd` on the final layout, each mode and corner, at least +0.3 ns, and the bist tap mux |
@@ -329,7 +415,11 @@ hand-off views (global and detailed routing 33 min, the ECO stage 16 min),
 68 min for the sign-off command (DRC 4084 s of it) and 35 min for our own
 checks. In run 22 it took 3 h 2 min: 1 h 22 min to the hand-off views
 (global and detailed routing 26 min, the ECO stage 8 min), 64 min for the
-sign-off command (DRC 3811 s of it) and 37 min for our own checks.
+sign-off command (DRC 3811 s of it) and 37 min for our own checks. In run 26
+it took 3 h 11 min: 1 h 41 min to the hand-off views (global and
+detailed routing 28 min, the ECO stage 16 min, the final stage 26 min), 66 min
+for the sign-off command (DRC 3610 s of it) and 24 min for our own
+checks, with a second build and two strict antenna readings beside it.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS counts as signed off), OpenROAD with OpenROAD-flow-scripts in
@@ -367,9 +457,35 @@ clean builds (`r14_clean_build.rst`, `r16_clean_signoff.rst`), the metal fill
 BIST (`bist_netlist.rst`), revision 1.1 from its first pass to its
 sign-off (`r17_revision_1_1.rst`, `r18_release_1_1.rst`,
 `r19_release_1_1.rst`), release 1.2 (`r20_reset_scope.rst`,
-`r21_release_1_2.rst`) and release 1.3 (`r22_release_1_3.rst`).
+`r21_release_1_2.rst`), release 1.3 (`r22_release_1_3.rst`) and release 1.4
+with the failed and unfinished layouts before it (`r26_release_1_4.rst`).
+
+Known weaknesses of release 1.4 (run 26):
+
+- Slow-corner setup is +0.403 ns in func and bist, 3 ps above the +0.40 ns
+  target (release 1.3: +0.528 and +0.468 ns). The worst path,
+  `u_lane_1.reach_low_c14[20]`, is the same lane register as in release 1.3,
+  with no change to its logic. The diodes and the routing around them are the
+  likely cause, but run 22's and run 26's paths were not compared cell by cell.
+- The worst gate in the strict antenna reading is at 199.1, 0.9 under the
+  limit, in the flop that `u_state_1` `B_DOUT[1]` drives, although a diode
+  sits beside it. The final stage reads again only the SRAM inputs, not the
+  gates that SRAM outputs drive, so a new route can push such a gate over.
+- The final stage's threshold of 110 in `check_antennas` was set from one
+  input of run 23 (153.67 there, 228.3 in the strict reading), not derived.
+  `check_antennas` leaves out the SRAM's own wire.
+- The strict reading marks gates from 100 only, so its worst figure is that
+  of the marked gates.
+- The diodes raise the SRAM output load to 22.78 fF worst (release 1.3:
+  17.31 fF), within the 64 fF limit.
+- The other weaknesses of release 1.3 below stand for release 1.4. The
+  removal margins there were read by a probe on run 22 only, not on run 26.
 
 Known weaknesses of release 1.3 (run 22):
+
+- Its GDS breaks the kit's antenna rule at three SRAM inputs in the strict
+  reading (run 27: 8 gates, worst 239.4), while the sign-off command's
+  `antenna` check passes.
 
 - The ECO stage's setup repair times func only. A setup miss that only bist
   has is listed in every round but not mended, so such a miss reaches
